@@ -15,7 +15,7 @@ OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 OPENROAD_PYTHON = $(OPENROAD) -python
 TIMED = /usr/bin/time -f "%e s, %M kB peak"
 
-.PHONY: ci synth floorplan place scan cts grt route final gds power-sources check-floorplan \
+.PHONY: ci synth floorplan place scan cts grt route eco final gds power-sources check-floorplan \
   test-floorplan-check FORCE
 
 synth: $(BUILD)/synth/ipf.v
@@ -25,6 +25,7 @@ scan: $(BUILD)/place/ipf.odb
 cts: $(BUILD)/cts/ipf.odb
 grt: $(BUILD)/grt/ipf.odb
 route: $(BUILD)/route/ipf.odb
+eco: $(BUILD)/eco/ipf.odb
 final: $(BUILD)/final/ipf.odb
 gds: $(BUILD)/final/ipf.gds
 
@@ -32,17 +33,19 @@ gds: $(BUILD)/final/ipf.gds
 SYNTH_SETTINGS = DESIGN_NAME VT_LIST DONT_USE_CELLS CLOCK_PERIOD_PS CLOCK_GATE_CELL \
   CLOCK_GATE_MIN_FLOPS TIE_HIGH TIE_LOW ABC_SCRIPT ADDER_EXTRA_MAP MACRO_NAMES
 FLOORPLAN_SETTINGS = VT_LIST DONT_USE_CELLS MACRO_NAMES CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
-  PLACE_SITE TAP_CELL TAP_DISTANCE MIN_ROW_WIDTH MACRO_HALO CHANNEL_WIDTH \
+  PLACE_SITE TAP_CELL TAP_DISTANCE MIN_ROW_WIDTH MACRO_HALO CHANNEL_WIDTH LOG_BANK_GAP \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 PLACE_SETTINGS = VT_LIST DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   PLACE_DENSITY PLACE_PADDING TIE_HIGH TIE_LOW SCAN_CHAINS SCAN_PORT_BUFFER
-CTS_SETTINGS = VT_LIST DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER \
+CTS_SETTINGS = VT_LIST DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_LEAF_REACH \
   CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_PAIR_DISTANCE CTS_SRAM_REACH \
   CTS_SRAM_LEAF_BUFFER CTS_SRAM_HEAD_BUFFER CTS_SRAM_DELAY_BUFFER CTS_SRAM_DELAY_STEP CTS_UNIT_GATE CTS_SRAM_GATE HOLD_MARGIN
-CTS_REPAIR_SETTINGS = VT_LIST DONT_USE_CELLS CTS_WIRE_LAYER HOLD_MARGIN SETUP_MARGIN
-GRT_SETTINGS = VT_LIST DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT HOLD_MARGIN \
+CTS_REPAIR_SETTINGS = VT_LIST DONT_USE_CELLS CTS_WIRE_LAYER HOLD_MARGIN HOLD_DELAY_CELLS SETUP_MARGIN
+GRT_SETTINGS = VT_LIST DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT HOLD_MARGIN HOLD_DELAY_CELLS \
   ROUTE_MIN_SLACK
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS ROUTE_END_ITERATION
+ECO_SETTINGS = VT_LIST DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ROUTE_END_ITERATION \
+  HOLD_DELAY_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 FINAL_SETTINGS = TAP_CELL FILL_CELLS SCAN_CHAINS
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
@@ -134,12 +137,27 @@ $(BUILD)/route/ipf.odb: $(BUILD)/route/inputs.sha
 	@grep -E "^\[(FLOW|ERROR)" $(@D)/route.log || true
 	@echo "route: $$(cat $(@D)/runtime.txt)"
 
+# ECO on the routed database: extraction, repair and routing of the changes
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/ipf.odb FORCE
+	$(call stamp,$< $(SDC_FILES) $(FLOW_LIB) flow/ipf/setup.tcl flow/ipf/eco_extract.tcl flow/ipf/eco.tcl,$(call settings,$(ECO_SETTINGS)))
+
+$(BUILD)/eco/routed.spef: $(BUILD)/eco/inputs.sha
+	STAGE_INPUT=$(BUILD)/route/ipf.odb STAGE_OUTPUT=$@ $(TIMED) -o $(@D)/runtime_extract.txt \
+	  $(OPENROAD) flow/ipf/eco_extract.tcl 2>&1 | tee $(@D)/extract.log >/dev/null
+	@grep -E "^\[(FLOW|ERROR)" $(@D)/extract.log || true
+
+$(BUILD)/eco/ipf.odb: $(BUILD)/eco/routed.spef
+	STAGE_INPUT=$(BUILD)/route/ipf.odb STAGE_OUTPUT=$@ ECO_SPEF=$< $(TIMED) -o $(@D)/runtime.txt \
+	  $(OPENROAD_ROUTE) flow/ipf/eco.tcl 2>&1 | tee $(@D)/eco.log >/dev/null
+	@grep -E "^\[(FLOW|ERROR)" $(@D)/eco.log || true
+	@echo "eco: $$(cat $(@D)/runtime.txt)"
+
 # Fill, the final database, its DEF and netlist
-$(BUILD)/final/inputs.sha: $(BUILD)/route/ipf.odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/ipf.odb FORCE
 	$(call stamp,$< $(SDC_FILES) $(FLOW_LIB) flow/ipf/setup.tcl flow/ipf/final.tcl,$(call settings,$(FINAL_SETTINGS)))
 
 $(BUILD)/final/ipf.odb: $(BUILD)/final/inputs.sha
-	STAGE_INPUT=$(BUILD)/route/ipf.odb STAGE_OUTPUT=$@ $(TIMED) -o $(@D)/runtime.txt \
+	STAGE_INPUT=$(BUILD)/eco/ipf.odb STAGE_OUTPUT=$@ $(TIMED) -o $(@D)/runtime.txt \
 	  $(OPENROAD) flow/ipf/final.tcl 2>&1 | tee $(@D)/final.log >/dev/null
 	@grep -E "^\[(FLOW|ERROR)" $(@D)/final.log || true
 	@echo "final: $$(cat $(@D)/runtime.txt)"
@@ -176,6 +194,7 @@ test-floorplan-check:
 	  if [ $$status -ne 1 ]; then echo "floorplan_check gave status $$status on the bad floorplan"; exit 1; fi; \
 	  grep -q "FAIL log banks flush with the east edge" $(BUILD)/floorplan_check_bad.log; \
 	  grep -q "FAIL west log column pair face to face" $(BUILD)/floorplan_check_bad.log; \
+	  grep -q "FAIL stacked log banks" $(BUILD)/floorplan_check_bad.log; \
 	  echo "floorplan_check failed on the bad floorplan, as it must"
 
 # Protocol models and the reset check
@@ -185,12 +204,21 @@ include mk/ownchecks.mk
 
 # Whole sign-off
 # Rebuilds every stage up to the GDS, runs signoff on it and then the project's
-# own checks, and fails if any of them fails.
+# own checks, writes what each found to build/signoff/summary.txt, and fails
+# if any of them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
+SIGNOFF_ARGS ?=
+SIGNOFF_SUMMARY = build/signoff/summary.txt
+
 signoff: gds
-	@status=0; \
-	  signoff run signoff/ipf.toml -j 8 || status=1; \
-	  $(MAKE) -k xcheck own-checks || status=1; \
+	@mkdir -p build/signoff; rm -f $(CHECKS_OUT)/*.txt; status=0; \
+	  signoff run signoff/ipf.toml -j 8 $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/run.txt || status=1; \
+	  $(MAKE) -k xcheck own-checks 2>&1 | tee build/signoff/own_checks.txt || status=1; \
+	  { echo "make signoff at commit $$(git rev-parse --short HEAD) on $$(date -u +%F)"; \
+	    tail -n 1 build/signoff/run.txt; \
+	    cat $(CHECKS_OUT)/*.txt || echo "own checks: no result"; \
+	    grep -E "^XCHECK (PASS|FAIL)|^xcheck: FAILED" build/signoff/own_checks.txt || echo "xcheck: no result line"; \
+	    echo "exit status $$status"; } | tee $(SIGNOFF_SUMMARY); \
 	  exit $$status
 
 # Continuous integration

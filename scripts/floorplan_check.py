@@ -258,6 +258,14 @@ def check_macros(block, core, settings, check):
         check_facing_pair(block, columns[2:4], settings, check, "east log column pair")
         check.item("log column pairs back to back",
                    all(west.getBBox().xMax() == east.getBBox().xMin() for west in columns[1] for east in columns[2]))
+        gap = float(settings["LOG_BANK_GAP"])
+        gaps = []
+        for column in columns:
+            stacked = sorted(column, key=lambda inst: inst.getBBox().yMin())
+            for lower, upper in zip(stacked, stacked[1:]):
+                gaps.append(microns(block, upper.getBBox().yMin() - lower.getBBox().yMax()))
+        check.item(f"stacked log banks {gap:.2f} um apart", bool(gaps) and min(gaps) >= gap - 1e-6,
+                   f"least gap {min(gaps, default=0):.3f} um")
     log_left = min((inst.getBBox().xMin() for inst in banks), default=core.xMax())
 
     index = macros_of(block, "fakeram_256x128")

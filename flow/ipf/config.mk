@@ -56,6 +56,8 @@ export TAP_DISTANCE = 25
 export MIN_ROW_WIDTH = 14
 export MACRO_HALO = 2.16
 export CHANNEL_WIDTH = 20.16
+# Space between stacked log banks, a multiple of the M4 pitch
+export LOG_BANK_GAP = 0.96
 
 # Power grid
 export SUPPLY_PITCH = 20
@@ -79,16 +81,23 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# The SRAM clock pins lead the registers by this much (ps) at SS. SRAM pins
-# closer than the pair distance (um) share a leaf buffer, and the SRAM branch
-# may start on any tree net within reach (um) of its head buffer.
+# The SRAM clock pins lead the registers that drive them by this much (ps) at
+# FF, with the delay step the first guess of a delay buffer's delay there. SRAM
+# pins closer than the pair distance (um) share a leaf buffer, and the SRAM
+# branch may start on any tree net within reach (um) of its head buffer. The
+# log banks' branch takes about 120 ps at FF from its feed, so only nets near
+# the root are early enough, and the reach covers the whole core.
 export CTS_SRAM_LEAD = 60
 export CTS_SRAM_PAIR_DISTANCE = 26
-export CTS_SRAM_REACH = 150
+export CTS_SRAM_REACH = 250
 export CTS_SRAM_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_SRAM_HEAD_BUFFER = BUFx16f_ASAP7_75t_L
+# A leaf clock buffer further than this (um) outside the box of its registers moves to them
+export CTS_LEAF_REACH = 15
 export CTS_SRAM_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_MARGIN = 5
+# Delay cells that hold repair alone may use
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_MARGIN = 20
 
 # Routing and fill
@@ -97,8 +106,11 @@ export ROUTE_THREADS = 12
 export ROUTE_END_ITERATION = 10
 # Least setup slack (ps) at global route that detailed routing starts from
 export ROUTE_MIN_SLACK = -50
+# Margins (ps) of the ECO's repair on the routed wires
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call VT_TAG,$(vt)) FILLERxp5_ASAP7_75t_$(call VT_TAG,$(vt)))
 export GDS_ALLOW_EMPTY = fake.*
-export CTS_SRAM_DELAY_STEP = 18
+export CTS_SRAM_DELAY_STEP = 10
 export CTS_UNIT_GATE = ICGx4_ASAP7_75t_L
 export CTS_SRAM_GATE = ICGx4_ASAP7_75t_L

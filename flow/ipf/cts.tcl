@@ -90,6 +90,51 @@ flow_note "[llength [concat {*}[dict values $sram_pins]]] SRAM clock pins on [di
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Bring each leaf buffer beside its registers
+# Sink clusters can straddle a log bank, and the tree builder then leaves the
+# leaf buffer across the bank from all its registers, with a long wire that
+# breaks the clock slew limit. A buffer further than CTS_LEAF_REACH outside
+# the box of its registers moves onto the register nearest their middle. One
+# inside the box, between registers that lie far apart, stays.
+set leaf_reach [expr {$::env(CTS_LEAF_REACH) * $dbu}]
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst getFirstOutput] getNet]
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} {
+      lappend sinks [$term getInst]
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [spread $xs] mid_x left right
+  lassign [spread $ys] mid_y bottom top
+  lassign [$inst getLocation] x y
+  set outside [expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}]
+  if {$outside <= $leaf_reach} continue
+  set nearest {}
+  set best 1e18
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set distance [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [list $x $y]
+    }
+  }
+  $inst setLocation {*}$nearest
+  incr leaves_moved
+}
+flow_note "$leaves_moved leaf clock buffers moved beside their registers"
 estimate_parasitics -placement
 detailed_placement
 
@@ -183,27 +228,52 @@ proc tree_nets {net} {
   return $found
 }
 
-# Mean slow corner arrival at a set of pins
-proc mean_arrival {terms} {
+# Mean arrival at a set of pins at one corner
+proc mean_arrival {terms {corner fast}} {
   set times {}
   foreach term $terms {
-    lappend times [dict get [clock_arrival [[$term getInst] getName]/[[$term getMTerm] getName]] slow]
+    lappend times [dict get [clock_arrival [[$term getInst] getName]/[[$term getMTerm] getName]] $corner]
   }
   lindex [spread $times] 0
+}
+
+# Mean fast corner arrival at the registers that drive the other inputs of
+# the SRAMs whose clock pins are given, or the mean of all if none is found
+proc driver_mean {terms arrivals fallback} {
+  set drivers {}
+  foreach term $terms {
+    foreach input [[$term getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || $input in $terms} continue
+      foreach register [dict get [cone [$input getNet] backward 4] registers] {
+        if {[dict exists $arrivals [$register getName]]} {
+          dict set drivers [$register getName] [dict get $arrivals [$register getName] fast]
+        }
+      }
+    }
+  }
+  if {![dict size $drivers]} {
+    return $fallback
+  }
+  lindex [spread [dict values $drivers]] 0
 }
 
 # Feed each head from the ungated tree at the net that gives the SRAMs their lead
 # A gated group gets a gate of its own beside its head, with the enables of the
 # gate it had, so that only the SRAM clock is taken early. The feed is the
 # latest nearby net that is not too late, and delay buffers make up the rest.
-set register_mean [lindex [spread [lmap {name times} [register_arrivals] {dict get $times slow}]] 0]
-set target [expr {$register_mean - $::env(CTS_SRAM_LEAD)}]
+# The lead is aimed at the fast corner, where it serves the SRAMs' 50 ps hold
+# time, and counts from the registers that drive each group's inputs. At the
+# slow corner the branch, which carries more wire and less cell delay than the
+# register tree, comes out about 25 ps earlier still.
+set arrivals [register_arrivals]
+set register_mean [lindex [spread [lmap {name times} $arrivals {dict get $times fast}]] 0]
 set reach [expr {$::env(CTS_SRAM_REACH) * $dbu}]
 set delay_master [$db findMaster $::env(CTS_SRAM_DELAY_BUFFER)]
 set gate_master [$db findMaster $::env(CTS_SRAM_GATE)]
 set ungated [tree_nets [[$block findBTerm clk] getNet]]
 dict for {net_name entry} $heads {
   lassign $entry head pins
+  set target [expr {[driver_mean $pins $arrivals $register_mean] - $::env(CTS_SRAM_LEAD)}]
   lassign [$head getLocation] head_x head_y
   set root_pin [[$block findNet $net_name] getFirstOutput]
   set attach [$head findITerm A]
@@ -232,7 +302,7 @@ dict for {net_name entry} $heads {
   set refused {}
   for {set round 0} {$round < 4} {incr round} {
     set feed_pin [$feed getFirstOutput]
-    set feed_time [expr {$feed_pin eq "NULL" ? 0.0 : [dict get [clock_arrival [[$feed_pin getInst] getName]/[[$feed_pin getMTerm] getName]] slow]}]
+    set feed_time [expr {$feed_pin eq "NULL" ? 0.0 : [dict get [clock_arrival [[$feed_pin getInst] getName]/[[$feed_pin getMTerm] getName]] fast]}]
     set arrival [mean_arrival $pins]
     if {$arrival > $target + $::env(CTS_SRAM_DELAY_STEP) / 2} {
       lappend refused $feed
@@ -245,7 +315,7 @@ dict for {net_name entry} $heads {
       if {$driver eq "NULL" || $net in $refused} continue
       lassign [[$driver getInst] getLocation] x y
       if {abs($x - $head_x) + abs($y - $head_y) > $reach} continue
-      set time [dict get [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+      set time [dict get [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] fast]
       if {$time > $best_time && $time + $branch <= $target} {
         set best $net
         set best_time $time
@@ -279,8 +349,8 @@ dict for {net_name entry} $heads {
     set arrival $padded
     incr delays
   }
-  flow_note [format "SRAMs on %s: fed from %s with %d delay buffers, %.0f ps against a target of %.0f" \
-    $net_name [$best getName] $delays $arrival $target]
+  flow_note [format "SRAMs on %s: fed from %s with %d delay buffers, %.0f ps at FF against a target of %.0f, %.0f ps at SS" \
+    $net_name [$best getName] $delays $arrival $target [mean_arrival $pins slow]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -16,7 +16,7 @@ report_corner_slack "after the tree"
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 optimize_mirroring

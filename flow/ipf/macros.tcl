@@ -12,6 +12,8 @@ set channel $::env(CHANNEL_WIDTH)
 # Four columns of four, flush with the east edge and the south edge. Each pair
 # of columns faces its pins into a shared channel, where the read mux sits; the
 # pairs stand back to back. MY mirrors a column so that its pins face east.
+# Stacked banks stand LOG_BANK_GAP apart: abutted, the lowest read data pin of
+# a bank is too close on M4 to the obstruction of the bank below it.
 set log_banks [find_macros fakeram_256x64]
 set bank_width 16.72
 set east_column [expr {$core_right - $bank_width}]
@@ -22,7 +24,7 @@ set log_columns [list \
   $east_column R0]
 set log_left [lindex $log_columns 0]
 foreach {x orient} $log_columns {
-  place_column [lrange $log_banks 0 3] $x $core_bottom $orient
+  place_column [lrange $log_banks 0 3] $x $core_bottom $orient $::env(LOG_BANK_GAP)
   set log_banks [lrange $log_banks 4 end]
 }
 

@@ -23,9 +23,9 @@ proc snap {value pitch} {
   expr {floor($value / $pitch + 1e-9) * $pitch}
 }
 
-# Stack macros upwards from a corner and fix them
+# Stack macros upwards from a corner and fix them, gap microns apart
 # Their y stays on the M4 pitch, so that pins on M4 sit on tracks.
-proc place_column {insts x y orient} {
+proc place_column {insts x y orient {gap 0}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set y [snap $y 0.048]
   foreach inst $insts {
@@ -33,5 +33,8 @@ proc place_column {insts x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set y [expr {$y + $height}]
+    if {$gap > 0} {
+      set y [expr {ceil(($y + $gap) / 0.048 - 1e-6) * 0.048}]
+    }
   }
 }

@@ -133,3 +133,13 @@ proc save_stage {path} {
   write_def [file rootname $path].def
   flow_note "wrote $path"
 }
+
+# Repair hold with the delay cells freed
+# The platform's dont-use list bars the HB delay cells with every *xp* cell.
+# Freed for hold repair only, one of them stands for two or three buffers on
+# the scan hops between neighbouring flops.
+proc repair_hold {margin} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}

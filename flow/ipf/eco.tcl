@@ -1,0 +1,110 @@
+# Voltri-IPF ECO on the routed database
+#
+# Times the routed wires from their extracted parasitics, repairs what is left
+# of slew, setup and hold, places only the new and resized cells, and routes
+# again only the nets whose pins changed or moved.
+
+set corners {slow fast}
+set clock_tree_built 1
+source flow/ipf/setup.tcl
+require_constrained
+set block [ord::get_db_block]
+set report_dir [file dirname $::env(STAGE_OUTPUT)]
+file mkdir $report_dir
+
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_corner_slack "routed"
+
+# Record every cell's place and master, and every net's pins
+proc layout_state {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach term [$net getITerms] {
+      lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    foreach term [$net getBTerms] {
+      lappend pins [$term getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  list $cells $nets
+}
+lassign [layout_state] cells_before nets_before
+
+# Repair
+# Slew and capacitance, setup at SS and hold at FF, with margins for what
+# this extraction and sign-off's differ by.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
+
+# Place the new and resized cells, and only those
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    lappend changed_cells $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+flow_note "[llength $changed_cells] cells new, resized or moved by the repair"
+
+# Take up the wires of every net whose pins changed or moved
+lassign [layout_state] cells_after nets_after
+set touched 0
+dict for {name pins} $nets_after {
+  set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  if {!$moved} {
+    foreach pin $pins {
+      if {[string first / $pin] < 0} continue
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
+        set moved 1
+        break
+      }
+    }
+  }
+  if {!$moved} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+flow_note "$touched nets to route again"
+# In a fresh session the global router rebuilds the old routes from their
+# guides and counts them against reduced capacity, so it reports congestion
+# that the routed wires don't have. The detailed router's markers are judged.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+
+# Route the changed nets in detail
+detailed_route -output_drc $report_dir/drc.txt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION)
+global_connect
+require_supplies_connected
+save_stage $::env(STAGE_OUTPUT)
+set violations 0
+if {[file exists $report_dir/drc.txt]} {
+  set handle [open $report_dir/drc.txt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+flow_note "$violations routing violations"
