@@ -2,7 +2,7 @@
 #
 # Times the routed wires from their extracted parasitics, repairs what is left
 # of slew, setup and hold, places only the new and resized cells, and routes
-# again only the nets whose pins changed or moved.
+# the design again in detail from its global routes.
 
 set corners {slow fast}
 set clock_tree_built 1
@@ -68,35 +68,39 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 flow_note "[llength $changed_cells] cells new, resized or moved by the repair"
 
-# Take up the wires of every net whose pins changed or moved
+# Count the nets whose pins changed or moved
 lassign [layout_state] cells_after nets_after
 set touched 0
 dict for {name pins} $nets_after {
   set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  if {!$moved} {
-    foreach pin $pins {
-      if {[string first / $pin] < 0} continue
-      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
-        set moved 1
-        break
-      }
+  foreach pin $pins {
+    if {$moved} break
+    if {[string first / $pin] < 0} continue
+    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
+      set moved 1
     }
   }
-  if {!$moved} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
+  incr touched $moved
 }
-flow_note "$touched nets to route again"
+flow_note "$touched nets with pins changed or moved"
+
 # In a fresh session the global router rebuilds the old routes from their
 # guides and counts them against reduced capacity, so it reports congestion
 # that the routed wires don't have. The detailed router's markers are judged.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
 
-# Route the changed nets in detail
+# Route every net again in detail, from its guide
+# With the old wires kept, the router stopped in its second pass on a pin
+# that it had given no access point (DRT-1231), on a net the repair had not
+# touched. Every wire is taken up instead; untouched nets keep their guides.
+set wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr wires
+}
+flow_note "$wires wires taken up"
 detailed_route -output_drc $report_dir/drc.txt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION)
 global_connect
 require_supplies_connected
