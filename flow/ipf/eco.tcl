@@ -40,10 +40,90 @@ proc layout_state {} {
 lassign [layout_state] cells_before nets_before
 
 # Repair
-# Slew and capacitance, setup at SS and hold at FF, with margins for what
-# this extraction and sign-off's differ by.
+# The global router tracks each change from here on.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
+
+# Bring late port registers nearer the mean clock arrival
+# A port register whose clock at SS comes more than port_skew_limit (ps)
+# after the registers' mean sits at the end of a long leaf wire; sign-off
+# allows 5% of the period (55.6 ps). Its leaf buffer gets a twin beside it,
+# fed from the same net, for each group of late registers within 30 um.
+set port_skew_limit 45
+set group_distance [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set arrivals [register_arrivals]
+set mean [lindex [spread [lmap {name times} $arrivals {dict get $times slow}]] 0]
+set late_pins {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [string match scan_* [$term getName]] || [sta::is_clock [sta::find_pin [$term getName]]]} continue
+  set direction [expr {[$term getIoType] eq "INPUT" ? "forward" : "backward"}]
+  foreach inst [dict get [cone $net $direction 6] registers] {
+    set name [$inst getName]
+    if {![dict exists $arrivals $name] || [dict get $arrivals $name slow] - $mean <= $port_skew_limit} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[$clock_pin getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+    dict set late_pins $name $clock_pin
+  }
+}
+set groups {}
+dict for {name pin} $late_pins {
+  lassign [[$pin getInst] getLocation] x y
+  set net_name [[$pin getNet] getName]
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_net group_x group_y members
+    if {$group_net eq $net_name && abs($x - $group_x) + abs($y - $group_y) <= $group_distance} {
+      lappend members $pin
+      lset groups $index [list $group_net $group_x $group_y $members]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $net_name $x $y [list $pin]]
+  }
+}
+set twins 0
+foreach group $groups {
+  lassign $group net_name - - members
+  set leaf [[[$block findNet $net_name] getFirstOutput] getInst]
+  set xs {}
+  set ys {}
+  set names {}
+  foreach pin $members {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend names [[$pin getInst] getName]
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] eco_twin_$twins]
+  set twin_net [odb::dbNet_create $block eco_twin_$twins]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach pin $members {
+    $pin disconnect
+    $pin connect $twin_net
+  }
+  $twin setLocation [expr {round([lindex [spread $xs] 0])}] [expr {round([lindex [spread $ys] 0])}]
+  $twin setPlacementStatus PLACED
+  flow_note "twin of [$leaf getName] on $net_name drives [join $names {, }]"
+  incr twins
+}
+flow_note [format "%d leaf twins for port registers over %d ps after the mean of %.1f ps at SS" \
+  $twins $port_skew_limit $mean]
+if {[dict size $late_pins]} {
+  set offsets [lmap name [dict keys $late_pins] {
+    expr {[dict get [clock_arrival $name/CLK] slow] - $mean}
+  }]
+  flow_note [format "those registers now lie %.1f to %.1f ps after the mean, wires of the new nets not yet estimated" \
+    {*}[lrange [spread $offsets] 1 2]]
+}
+
+# Slew and capacitance, setup at SS and hold at FF, with margins for what
+# this extraction and sign-off's differ by.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold $::env(ECO_HOLD_MARGIN)
