@@ -30,8 +30,9 @@ write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] [file r
 flow_note "wrote [file rootname $::env(STAGE_OUTPUT)].v"
 
 # Trace the scan chains through the final netlist
-# Each link runs from a QN through buffers and inverters to the next SI or to a
-# scan_out port. Names are written as in the netlist, without escapes.
+# Each link runs from a QN through buffers, hold delay cells (HB) and
+# inverters to the next SI or to a scan_out port. Names are written as in the
+# netlist, without escapes.
 proc chain_link {net} {
   set found {}
   set nets [list [list $net 0]]
@@ -49,7 +50,7 @@ proc chain_link {net} {
       set master [[$inst getMaster] getName]
       if {[[$term getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^(BUF|INV)} $master kind]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master kind]} {
         lappend nets [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ ($kind eq "INV")}]]
       }
     }
