@@ -44,15 +44,32 @@ lassign [layout_state] cells_before nets_before
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
 
-# Bring late port registers nearer the mean clock arrival
-# A port register whose clock at SS comes more than port_skew_limit (ps)
-# after the registers' mean sits at the end of a long leaf wire; sign-off
-# allows 5% of the period (55.6 ps). Its leaf buffer gets a twin beside it,
-# fed from the same net, for each group of late registers within 30 um.
+# Twin leaf buffers
+# Two kinds of register get a twin of their leaf buffer, fed from the same
+# net and placed among them, one for each group within 30 um: port registers
+# whose clock at SS comes more than port_skew_limit (ps) after the registers'
+# mean, where sign-off allows 5% of the period (55.6 ps), and registers more
+# than far_sink (um) from their leaf buffer, whose long wire breaks the clock
+# slew limit (60 ps at TT). Both sit at the end of a long leaf wire.
 set port_skew_limit 45
+set far_sink [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set group_distance [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set arrivals [register_arrivals]
 set mean [lindex [spread [lmap {name times} $arrivals {dict get $times slow}]] 0]
+
+# The leaf buffer that drives a register's clock pin, or NULL
+proc leaf_buffer {clock_pin} {
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
 set late_pins {}
 foreach term [$block getBTerms] {
   set net [$term getNet]
@@ -62,11 +79,24 @@ foreach term [$block getBTerms] {
     set name [$inst getName]
     if {![dict exists $arrivals $name] || [dict get $arrivals $name slow] - $mean <= $port_skew_limit} continue
     set clock_pin [$inst findITerm CLK]
-    set leaf [[$clock_pin getNet] getFirstOutput]
-    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+    if {[leaf_buffer $clock_pin] ne "NULL"} {
+      dict set late_pins $name $clock_pin
+    }
+  }
+}
+set port_pins [dict size $late_pins]
+dict for {name -} $arrivals {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set leaf [leaf_buffer $clock_pin]
+  if {$leaf eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_sink} {
     dict set late_pins $name $clock_pin
   }
 }
+flow_note "[dict size $late_pins] registers for twins: $port_pins late port registers, the rest far from their leaf buffer"
 set groups {}
 dict for {name pin} $late_pins {
   lassign [[$pin getInst] getLocation] x y
@@ -112,8 +142,7 @@ foreach group $groups {
   flow_note "twin of [$leaf getName] on $net_name drives [join $names {, }]"
   incr twins
 }
-flow_note [format "%d leaf twins for port registers over %d ps after the mean of %.1f ps at SS" \
-  $twins $port_skew_limit $mean]
+flow_note [format "%d leaf twins; the registers' mean clock arrival at SS is %.1f ps" $twins $mean]
 if {[dict size $late_pins]} {
   set offsets [lmap name [dict keys $late_pins] {
     expr {[dict get [clock_arrival $name/CLK] slow] - $mean}
