@@ -51,7 +51,7 @@ global_route -start_incremental
 # mean, where sign-off allows 5% of the period (55.6 ps), and registers more
 # than far_sink (um) from their leaf buffer, whose long wire breaks the clock
 # slew limit (60 ps at TT). Both sit at the end of a long leaf wire.
-set port_skew_limit 45
+set port_skew_limit 35
 set far_sink [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set group_distance [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set arrivals [register_arrivals]
