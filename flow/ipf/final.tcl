@@ -83,12 +83,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 close $handle
 flow_note "chains of [join $lengths {, }] flops traced into $report_dir/chains.txt"
 
-# Report timing on the extracted layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_corner_slack "extracted"
-report_worst_paths 40 $report_dir/worst_paths.txt
-report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 > $report_dir/worst_path.txt
-report_checks -path_delay min -fields {fanout capacitance slew} -digits 1 > $report_dir/worst_hold_path.txt
+# Report the cells
+# Timing is judged by sign-off on this database. The timing report that stood
+# here, on parasitics extracted in this session, read setup 140 to 190 ps
+# better and hold 20 to 50 ps worse than sign-off on the same database; its
+# cause was not found, so it is gone.
 report_utilization
 report_vt_share
