@@ -44,14 +44,15 @@ lassign [layout_state] cells_before nets_before
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
 
-# Twin leaf buffers
-# Two kinds of register get a twin of their leaf buffer, fed from the same
-# net and placed among them, one for each group within 30 um: port registers
-# whose clock at SS comes more than port_skew_limit (ps) after the registers'
-# mean, where sign-off allows 5% of the period (55.6 ps), and registers more
-# than far_sink (um) from their leaf buffer, whose long wire breaks the clock
-# slew limit (60 ps at TT). Both sit at the end of a long leaf wire.
-set port_skew_limit 35
+# Twin leaf buffers for late port registers
+# A port register whose clock at SS comes more than port_skew_limit (ps)
+# after the registers' mean, where sign-off allows 5% of the period
+# (55.6 ps), sits at the end of a long leaf wire. Its leaf buffer gets a
+# twin, fed from the same net and placed among the late registers, one for
+# each group within 30 um. A twin adds a buffer and a longer wire on the net
+# above, so a lower bar made things worse: at 35 ps, 31 port registers came
+# out over 55.6 ps where at 45 ps none did.
+set port_skew_limit 45
 set far_sink [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set group_distance [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set arrivals [register_arrivals]
@@ -84,19 +85,6 @@ foreach term [$block getBTerms] {
     }
   }
 }
-set port_pins [dict size $late_pins]
-dict for {name -} $arrivals {
-  set inst [$block findInst $name]
-  set clock_pin [$inst findITerm CLK]
-  set leaf [leaf_buffer $clock_pin]
-  if {$leaf eq "NULL"} continue
-  lassign [$inst getLocation] x y
-  lassign [$leaf getLocation] leaf_x leaf_y
-  if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_sink} {
-    dict set late_pins $name $clock_pin
-  }
-}
-flow_note "[dict size $late_pins] registers for twins: $port_pins late port registers, the rest far from their leaf buffer"
 set groups {}
 dict for {name pin} $late_pins {
   lassign [[$pin getInst] getLocation] x y
@@ -143,6 +131,29 @@ foreach group $groups {
   incr twins
 }
 flow_note [format "%d leaf twins; the registers' mean clock arrival at SS is %.1f ps" $twins $mean]
+
+# Strong leaf buffers for far registers
+# A register more than far_sink (um) from its leaf buffer sees a slow clock
+# edge at the end of the long wire: two such, 40 um across a log bank, read
+# 61.6 ps at TT against the limit of 60. Their leaf buffer becomes the
+# strongest clock buffer, which leaves the tree as it is. Twins for them put
+# a buffer and a longer wire on the net above and made those registers late.
+set strong_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set strengthened {}
+dict for {name -} $arrivals {
+  set inst [$block findInst $name]
+  set leaf [leaf_buffer [$inst findITerm CLK]]
+  if {$leaf eq "NULL" || [$leaf getMaster] eq $strong_leaf} continue
+  lassign [$inst getLocation] x y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_sink} {
+    dict set strengthened [$leaf getName] [[$leaf getMaster] getName]
+  }
+}
+dict for {name master} $strengthened {
+  [$block findInst $name] swapMaster $strong_leaf
+}
+flow_note "[dict size $strengthened] leaf buffers with a register over 30 um away made BUFx16f: [join [dict keys $strengthened] {, }]"
 if {[dict size $late_pins]} {
   set offsets [lmap name [dict keys $late_pins] {
     expr {[dict get [clock_arrival $name/CLK] slow] - $mean}
