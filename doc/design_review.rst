@@ -8,7 +8,7 @@ from working the overlapping-streams case through the replay rules.
 Every bench run named below exists, and ``signoff run signoff/ipf.toml --only design,bench``
 passes all eleven. The workload run measures 1.0 lines a cycle at a fill latency of 28 cycles,
 and the latency run 6 cycles from fill to record and 7 cycles from miss to prefetch. Only
-finding 10 is still open, because the first clock tree did not yet take the SRAM clocks early
+finding 10 is still open, because the clock tree does not yet take the log bank clocks early
 enough.
 
 .. list-table::
@@ -92,7 +92,9 @@ enough.
      - The SRAM clock pins are taken about 60 ps early and their driving flops are placed beside
        the macros.
      - runs/cts.rst: still open. The first tree took the log bank clocks only 12 to 36 ps
-       early at SS and about on time at FF, and 5,119 hold buffers went in
+       early at SS and about on time at FF, and 5,119 hold buffers went in. The second tree,
+       aimed at FF, takes the index and reorder clocks 52 to 55 ps before their drivers at FF
+       and the log bank clocks 16 to 37 ps, with 2,843 hold cells
    * - 11
      - The log holds A to G from entry 100, and the core misses A, B, C and D in consecutive
        cycles, each an index hit. Four streams start at entries 101 to 104 and only a quarter of

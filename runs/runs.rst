@@ -2,13 +2,17 @@ Runs
 ====
 
 Every run is at 1.111 ns with the SS Liberty for setup, 5% OCV and 33 ps of
-setup uncertainty, and 4 threads. Slack before the clock tree is with ideal
+setup uncertainty, and 4 threads (detailed routing 12). Slack of route3 is the
+ECO stage's reading of its extracted wires. The eco rows are sign-off's
+figures on the final database, whose placed-cell count is sign-off's own
+and lower than the flow's count of the same cells. Slack before the clock
+tree is with ideal
 clocks. Cell area is from the standard-cell Liberty, so areas are estimates
 that rest on the abstract SRAM models for the macros.
 
-========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ===========
+========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============
 run       stage reached    WNS ps  TNS ps     hold ps    overflow    DRC       cells  utilization                  record
-========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ===========
+========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============
 synth32   synthesis        n/a     n/a        n/a        n/a         n/a       31554  n/a                          synth_count
 grt32     global route     -7.8    not kept   not kept   0           not run   39254  50.6% (core 226 x 170 um)    place_trial
 place48   placement        +4.8    0          +22.4      not run     not run   44135  52.5% (core 229.5 x 172 um)  place_trial
@@ -17,4 +21,11 @@ cts1      clock tree       +43.2   0          -2.3 (FF)  not run     not run   5
 grt1      global route     +9.8    0          -2.9 (FF)  0           not run   50770  54.5%                        route_first
 route1    detailed route   n/a     n/a        n/a        0           12        50770  54.5%                        route_first
 route2    detailed route   n/a     n/a        n/a        0           12        50770  54.5%                        route_first
-========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ===========
+place3    placement        +20.6   0          +22.5      not run     not run   43335  52.4%                        cts
+cts2      clock tree       +2.9    0          -1.6 (FF)  not run     not run   48069  54.2%                        cts
+grt2      global route     -1.3    -1.3       -1.4 (FF)  0           not run   48320  54.2%                        cts
+route3    detailed route   +20.6   0          -6.5 (FF)  0           0         48320  54.2%                        route_second
+eco1      ECO, signoff     +21.5   0          +6.2 (FF)  n/a         0         43371  54.6%                        signoff_whole
+eco2      ECO, signoff     +11.8   0          -13.7 FF   n/a         0         43392  54.7%                        signoff_whole
+eco3      ECO, signoff     +21.1   0          +2.5 (FF)  n/a         0         43374  54.6%                        signoff_whole
+========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============

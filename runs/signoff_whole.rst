@@ -1,0 +1,154 @@
+Whole sign-off from a clean checkout
+====================================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of the project,
+with an empty build folder, from synthesis to GDS and then through the whole
+``signoff run signoff/ipf.toml`` in both modes (func, shift) at SS, TT and FF,
+and the project's own checks. The clone lies outside the workspace that holds
+the locked limits, so ``lock`` reads N/A there; CI runs it in place.
+
+First whole run (commit 146236b)
+--------------------------------
+
+The first attempt, at commit 02f9888, went through synthesis, floorplan,
+placement, the tree, global and detailed route and the ECO stage, and
+stopped in the final stage: the scan chain tracer followed only BUF and INV
+cells, and hold repair had put HB delay cells on the links. With that fixed
+(146236b) the same checkout went on from the saved ECO database.
+
+Verdict: ``SIGNOFF FAIL``, only because the pending list still carried the
+rows of the first routed database:
+
+================  =======  ===============================================
+check             result   figure or first failing item
+================  =======  ===============================================
+slack             FAIL     every item passes: setup +21.5 ps at SS (a clock
+                           gate enable, ``hit_pointer[0]`` to ``_61754_/ENA``),
+                           hold +6.2 ps at FF, +14.2 ps at TT, +20.6 ps at
+                           SS, in both modes; the five pending rows of the
+                           first database matched nothing
+routing           FAIL     0 router markers, no open or short; the pending
+                           row for the 12 M4 markers matched nothing
+clocks            OPEN     clock pin slew 61.6 ps at TT against 60 on 2 of
+                           7,339 pins (``miss_in.hold_q[43]``, ``[50]``, 40 um
+                           across a log bank from their leaf buffer); port
+                           registers within 53.9 ps of the mean at SS
+                           (limit 55.6), 43.4 at TT, 37.9 at FF
+drc, lvs, ir      PASS     0 DRC markers beyond the 15 stock-block classes;
+                           IR drop 2.52% (limit 3%)
+power             PASS     130.4 mW on the workload window, 114.2 mW of it
+                           the SRAMs' assumed power (estimate)
+every other       PASS     design, bench, coverage (100% lines and branches),
+                           mutants (96.7%, 95.0% control), gatesim, size,
+                           equiv, rtl, structure, crossings, placement,
+                           macros, grid, corners, parasitics, electrical,
+                           sdc, constrained, exceptions, goals
+N/A               n/a      lock (see above), frozen, antenna, rebuilt,
+                           levels, faults, record (first figures written)
+================  =======  ===============================================
+
+Main figures: setup slack +21.45 ps, hold slack +6.18 ps, 35,980 synthesised
+cells (33,189 logic cells, 7,339 registers), 43,371 placed cells (signoff's count),
+cell area 6,397 um2, utilization 54.6%, 382,465 um of signal wire and
+447,485 vias, clock latency 367.0 ps at SS, clock skew 98.2 ps.
+
+Second whole run (commit 9cea8a0)
+---------------------------------
+
+The pending list was emptied, and the ECO stage was rerun on the same
+routed database with two changes: late port registers got twin leaf buffers
+from 35 ps after the mean (45 before), and every register more than 30 um
+from its leaf buffer got one too (28 twins for 89 registers). Only the ECO
+stage and those after it ran again.
+
+Verdict: ``SIGNOFF FAIL`` on two checks, both caused by the twins:
+
+================  =======  ===============================================
+check             result   figure or first failing item
+================  =======  ===============================================
+clocks            FAIL     port registers up to 67.8 ps after the mean at
+                           SS (``entry_valid``), 31 of 967 over 55.6; the
+                           clock slew fell to 36.4 ps at TT
+slack             FAIL     hold -13.7 ps at FF on 6 endpoints in both modes
+                           (``reg_rdata[30]`` to ``registers.wdata_q[8]/SI``,
+                           a scan hop); setup +11.8 ps at SS
+every other       PASS     as in the first run; routing 0 markers, IR drop
+                           2.52%, 130.5 mW
+================  =======  ===============================================
+
+A twin hangs on the net above the leaf, so the twinned registers gained a
+buffer and a longer wire there: ``registers.address_q[2]`` went from 53.9 to
+60.7 ps after the mean, and the ``registers.wdata_q`` group to 62 ps. The ECO
+timed the new nets without wires (it had no estimate for them), which is
+also why hold repair missed the six scan hops beside them.
+
+Third whole run (commit f7dbac7), the one recorded
+--------------------------------------------------
+
+The ECO stage went back to twins at 45 ps for late port registers only
+(three groups, as in the first run), and the seven leaf buffers with a
+register more than 30 um away became BUFx16f instead. ``make signoff
+SIGNOFF_ARGS=--record`` redid the ECO stage and all after it on the same
+routed database. Its ECO changed, added or moved 1,621 cells, and the
+router went from 13,424 markers after the first pass to 1,557, 895, 10 and
+0.
+
+Verdict of that run: ``SIGNOFF FAIL`` on one item, with the pending list
+empty. The item was then listed (commit 38b646f) and ``signoff run
+signoff/ipf.toml --record`` ran again, whole, on the same files
+(runs/signoff.csv is that run's).
+
+================  =======  ===============================================
+check             result   figure or first failing item
+================  =======  ===============================================
+clocks            FAIL     port registers at SS up to 57.2 ps after the
+                           mean (``registers.address_q[2]``), 10 of 967 over
+                           55.6 ps; 46.4 ps at TT and 40.8 ps at FF pass.
+                           Clock slew 59.2 ps at TT, under the 60 ps limit
+slack             PASS     setup +21.1 ps at SS (``hit_pointer[0]`` to a
+                           clock gate enable); hold +2.5 ps at FF, +14.0 at
+                           TT, +20.7 at SS, in both modes
+routing           PASS     0 router markers; 382,456 um, 446,718 vias
+drc, lvs          PASS     0 DRC markers beyond the 15 stock-block classes
+ir                PASS     2.52% (limit 3%)
+power             PASS     130.4 mW, of it 114.2 mW the SRAMs' assumed power
+                           and 2.9 mW leakage (estimate)
+coverage          PASS     100% of lines and branches
+mutants           PASS     96.7%, 95.0% of control mutants; two survivors
+every other       PASS     design, bench, gatesim, size, equiv, rtl,
+                           structure, crossings, placement, macros, grid,
+                           corners, parasitics, electrical, sdc,
+                           constrained, exceptions, goals
+================  =======  ===============================================
+
+The BUFx16f leaf that fixed the slew of the far ``miss_in.hold_q``
+registers also went onto the leaf of the ``registers.address_q`` group,
+which moved them from 53.9 ps after the mean in the first run to 57.2 ps.
+These port registers sit on the ungated register tree, which has 51
+registers spread over the core, 45 um from their leaf buffer. The fix
+belongs in the clock tree: a leaf of their own beside them, built with the
+tree rather than added by the ECO.
+
+The whole ``signoff run signoff/ipf.toml --record`` on the same build, with
+that pending row, read ``SIGNOFF OPEN ipf (not signed off): 26 passed; open:
+clocks``, with every figure as above. The summary that ``make signoff`` wrote
+names commit 38b646f, since the pending commit was pulled into the checkout
+while the run went on; the flow and the build are those of f7dbac7.
+
+The project's own checks (make targets) in the same ``make signoff`` run, on
+the final netlist and database:
+
+=====================  ==========================================  ========
+check                  figure                                      limit
+=====================  ==========================================  ========
+xcheck                 XCHECK PASS 607 cycles                      no
+                                                                   unknown
+scan-check             0 errors over eight chains of 917 and 918   0
+                       flops (1,218 shift cycles)
+idle-power             6.88% of the workload's standard-cell       15%
+                       power, typical corner, wires estimated
+vt-check               7.56% of logic cells SLVT                   32%
+utilization-check      54.65% of the core                          53% at
+                                                                   the start
+port-skew              worst port register 58.8 ps from the mean   signoff's
+=====================  ==========================================  ========
