@@ -80,7 +80,7 @@ aim: their branch (a clone of the bank clock gate, a head buffer and eight
 leaf buffers over a 107 by 171 um area) takes about 120 ps at FF from its
 feed, so even a feed near the root leaves them 16 to 37 ps early at FF. A
 shorter branch, with a head for each column of banks, is the next step. The
-price of the lead is setup at SS on the SRAM input paths: the index address
+price of the early clocks is setup at SS on the SRAM input paths: the index address
 paths kept +45 ps, and the worst paths after repair are now the clock gate
 enables and one port input (``fill_valid`` to ``predecoder.active_q``, +2.9 ps).
 The late port registers at SS (+57 ps) are the miss channel's valid and

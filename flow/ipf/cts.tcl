@@ -261,10 +261,9 @@ proc driver_mean {terms arrivals fallback} {
 # A gated group gets a gate of its own beside its head, with the enables of the
 # gate it had, so that only the SRAM clock is taken early. The feed is the
 # latest nearby net that is not too late, and delay buffers make up the rest.
-# The lead is aimed at the fast corner, where it serves the SRAMs' 50 ps hold
-# time, and counts from the registers that drive each group's inputs. At the
-# slow corner the branch, which carries more wire and less cell delay than the
-# register tree, comes out about 25 ps earlier still.
+# The early clock is aimed at the fast corner, where it serves the SRAMs' 50 ps
+# hold time, and counts from the registers that drive each group's inputs. At
+# the slow corner the SRAM clocks come out 20 to 56 ps earlier still.
 set arrivals [register_arrivals]
 set register_mean [lindex [spread [lmap {name times} $arrivals {dict get $times fast}]] 0]
 set reach [expr {$::env(CTS_SRAM_REACH) * $dbu}]

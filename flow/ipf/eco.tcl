@@ -50,8 +50,8 @@ global_route -start_incremental
 # (55.6 ps), sits at the end of a long leaf wire. Its leaf buffer gets a
 # twin, fed from the same net and placed among the late registers, one for
 # each group within 30 um. A twin adds a buffer and a longer wire on the net
-# above, so a lower bar made things worse: at 35 ps, 31 port registers came
-# out over 55.6 ps where at 45 ps none did.
+# above: with the bar at 35 ps and twins for far registers too, 31 port
+# registers came out over 55.6 ps, where at 45 ps none did.
 set port_skew_limit 45
 set far_sink [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set group_distance [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
