@@ -74,6 +74,15 @@ worst hold slack after repair           +7.3 ps         -1.6 ps (2)
 hold cells                              2,843           (2,842 HB4xp67)
 ======================================  ==============  ===============
 
+Two earlier builds of this tree decided settings and were not kept. With
+the feed limited to nets within 150 um of the SRAM head, no net near the
+root qualified and the log bank clocks came 208 ps after the root at FF
+against an aim of 178, so the reach is now 250 um. A first leaf rule moved
+any leaf buffer more than 20 um from the middle of its registers; it moved
+40 and made the miss channel's valid registers 78.9 ps late at SS, because a
+leaf serving registers far apart was pulled to one end. The rule now moves
+only a buffer that lies outside the box of its registers.
+
 The index and reorder clocks now lead their drivers by about 50 ps at FF, and
 the hold cells fell from 5,119 to 2,843. The log banks fall short of the
 aim: their branch (a clone of the bank clock gate, a head buffer and eight

@@ -31,10 +31,14 @@ to about 24 ps after the registers' mean at SS before the new wires were
 estimated. Hold repair with a 10 ps margin found 1,610 endpoints within the
 margin and inserted 1,557 hold cells (+0.8% of cell area), most on scan hops;
 setup needed nothing. 1,611 cells were new, resized or moved and 3,220 nets
-had pins changed or moved. A first trial of the stage, which routed only
-those nets and kept the other wires, stopped in the router's second pass
-with DRT-1231 on a pin it had given no access point, so every wire is taken
-up and the design is routed again from its guides: 13,514 markers after the
+had pins changed or moved. A first trial of the stage, on the first routed database,
+stopped twice: the incremental global route ended with GRT-0116
+(congestion), since a fresh session rebuilds the old routes from their
+guides, so it now runs with -allow_congestion and the detailed router's
+markers are what is judged; then the detailed route, which routed only the
+changed nets and kept the other wires, stopped in its second pass with
+DRT-1231 on a pin it had given no access point. So every wire is taken up
+and the design is routed again from its guides: 13,514 markers after the
 first pass, then 1,571, 892, 13, 1 and 0. The stage took 2,560 s and 24.9 GB.
 
 Six endpoints failed hold by 6.5 ps at most, so a margin of 10 ps bought
