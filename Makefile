@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include flow/ipf/config.mk
 
 BUILD ?= build/ipf
+LATE ?= build/late/ipf
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
 SDC_FILES = constraints/func.sdc
@@ -168,18 +169,23 @@ $(BUILD)/final/ipf.odb: $(BUILD)/final/inputs.sha
 # technology file count from the DEF's folder, so a run-time copy names them.
 GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
 
-$(BUILD)/final/ipf.gds: $(BUILD)/final/ipf.odb
-	@mkdir -p $(BUILD)/gds
+# Stream the GDS of the design in folder $(1)
+define stream_gds
+	@mkdir -p $(1)/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/gds/ipf.lyt --lef-files $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
-	  --reference-dir $(@D)
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIMED) -o $(BUILD)/gds/runtime.txt \
-	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(@D)/ipf.def -rd in_files="$(GDS_FILES)" \
-	  -rd seal_file= -rd out_file=$(BUILD)/gds/ipf.gds -rd tech_file=$(BUILD)/gds/ipf.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds/gds.log >/dev/null
-	mv $(BUILD)/gds/ipf.gds $@
-	@grep -E "ERROR|WARNING" $(BUILD)/gds/gds.log || true
-	@echo "gds: $$(cat $(BUILD)/gds/runtime.txt)"
+	  --output $(1)/gds/ipf.lyt --lef-files $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
+	  --reference-dir $(1)/final
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIMED) -o $(1)/gds/runtime.txt \
+	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(1)/final/ipf.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$(1)/gds/ipf.gds -rd tech_file=$(1)/gds/ipf.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/gds/gds.log >/dev/null
+	mv $(1)/gds/ipf.gds $(1)/final/ipf.gds
+	@grep -E "ERROR|WARNING" $(1)/gds/gds.log || true
+	@echo "gds: $$(cat $(1)/gds/runtime.txt)"
+endef
+
+$(BUILD)/final/ipf.gds: $(BUILD)/final/ipf.odb
+	$(call stream_gds,$(BUILD))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/ipf.odb
@@ -206,21 +212,33 @@ include mk/handoff.mk
 include mk/late_eco.mk
 
 # Whole sign-off
-# Rebuilds every stage up to the GDS, runs signoff on it and then the project's
-# own checks, writes what each found to build/signoff/summary.txt, and fails
-# if any of them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Rebuilds every stage up to the GDS and the late change on top of it, runs
+# signoff on both, then the project's own checks and the hand-off views of
+# both, writes what each found to build/signoff/summary.txt, and fails if any
+# of them fails. SIGNOFF_ARGS=--record renews both designs' rows of
+# runs/signoff.csv.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY = build/signoff/summary.txt
+LATE_CHECKS = CHECK_NETLIST=$(LATE)/final/ipf.v CHECK_ODB=$(LATE)/final/ipf.odb PORT_SKEW_ODB=$(LATE)/final/ipf.odb \
+  CHECK_DESIGN=eco/design.json CHECKS_OUT=$(LATE)/checks
 
-signoff: gds
-	@mkdir -p build/signoff; rm -f $(CHECKS_OUT)/*.txt; status=0; \
+signoff: gds late-eco
+	@mkdir -p build/signoff; rm -f $(CHECKS_OUT)/*.txt $(LATE)/checks/*.txt; status=0; \
 	  signoff run signoff/ipf.toml -j 8 $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/run.txt || status=1; \
+	  signoff run signoff/ipf_eco.toml -j 8 $(SIGNOFF_ARGS) 2>&1 | \
+	    tee build/signoff/run_eco.txt || status=1; \
 	  $(MAKE) -k xcheck own-checks 2>&1 | tee build/signoff/own_checks.txt || status=1; \
+	  $(MAKE) -k eco-xcheck own-checks $(LATE_CHECKS) 2>&1 | tee build/signoff/own_checks_eco.txt || status=1; \
+	  $(MAKE) handoff handoff-eco 2>&1 | tee build/signoff/handoff.txt || status=1; \
 	  { echo "make signoff at commit $$(git rev-parse --short HEAD) on $$(date -u +%F)"; \
-	    tail -n 1 build/signoff/run.txt; \
+	    echo "frozen design:"; tail -n 1 build/signoff/run.txt; \
 	    cat $(CHECKS_OUT)/*.txt || echo "own checks: no result"; \
 	    grep -E "^XCHECK (PASS|FAIL)|^xcheck: FAILED" build/signoff/own_checks.txt || echo "xcheck: no result line"; \
+	    echo "late change:"; tail -n 1 build/signoff/run_eco.txt; \
+	    cat $(LATE)/checks/*.txt || echo "own checks: no result"; \
+	    grep -E "^XCHECK (PASS|FAIL)|^xcheck: FAILED" build/signoff/own_checks_eco.txt || echo "xcheck: no result line"; \
+	    grep -E "^handoff: (wrote|FAIL)" build/signoff/handoff.txt || echo "handoff: no result line"; \
 	    echo "exit status $$status"; } | tee $(SIGNOFF_SUMMARY); \
 	  exit $$status
 

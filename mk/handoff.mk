@@ -3,7 +3,7 @@
 HANDOFF_OUT ?= build/handoff/ipf
 HANDOFF_WORK ?= build/handoff/work
 
-.PHONY: handoff handoff-sdc-fault handoff-views-fault
+.PHONY: handoff handoff-eco handoff-sdc-fault handoff-views-fault
 
 # The netlist and the parasitics are written with the final database
 $(BUILD)/final/ipf.v $(BUILD)/final/ipf.spef: $(BUILD)/final/ipf.odb ;
@@ -33,3 +33,8 @@ handoff-views-fault:
 	sed '/^  PIN VSS/,/^  END VSS/d' $(HANDOFF_OUT)/ipf.lef >$(HANDOFF_FAULT)/ipf.lef
 	$(call require_miss,python3 scripts/handoff.py --check-views $(HANDOFF_FAULT),$(HANDOFF_FAULT)_lef.log,\
 	  the abstract has no pin VSS,1)
+
+# The same views of the late change's database
+handoff-eco: $(LATE)/final/ipf.odb $(LATE)/final/ipf.gds
+	python3 scripts/handoff.py --final $(LATE)/final --out build/handoff/ipf_eco --work build/handoff/work_eco \
+	  --config signoff/ipf_eco.toml --signoff build/signoff/ipf_eco

@@ -73,3 +73,63 @@ ECO_MODEL_MUTANTS = $(MODEL_MUTANTS) \
 eco-model: eco-source
 	$(MAKE) --no-print-directory model MODEL_BUILD=build/late/model MODEL_SOURCE=$(ECO_SOURCE)/model \
 	  MODEL_MUTANTS="$(ECO_MODEL_MUTANTS)"
+
+# Physical ECO on the signed-off database
+# The patched RTL is synthesized alone as the reference for equivalence, and
+# the change itself is eco/context_filter.v, mapped by the same cells and
+# inserted by flow/ipf/late_eco.tcl. The fill, netlist, chains and parasitics
+# of the changed database come from the final stage's own script.
+
+LATE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+LATE_SETTINGS = $(ECO_SETTINGS) LIB_FILES DFF_LIB_FILE TIE_HIGH TIE_LOW ABC_SCRIPT CLOCK_PERIOD_PS
+
+.PHONY: late-synth late-eco late-final
+
+late-synth: $(LATE)/synth/ipf.v
+late-eco: $(LATE)/final/ipf.gds
+late-final: $(LATE)/final/ipf.odb
+
+$(LATE)/synth/inputs.sha: eco-source FORCE
+	$(call stamp,$(LATE_RTL_FILES) flow/ipf/synth.tcl,$(call settings,$(SYNTH_SETTINGS)))
+
+$(LATE)/synth/ipf.v: $(LATE)/synth/inputs.sha
+	RTL_FILES="$(LATE_RTL_FILES)" SYNTH_NETLIST=$@.tmp $(TIMED) -o $(@D)/runtime.txt \
+	  yosys -q -l $(@D)/synth.log -c flow/ipf/synth.tcl >/dev/null
+	mv $@.tmp $@
+	@sed -n '/=== $(DESIGN_NAME) ===/,/Chip area/p' $(@D)/stat.txt | grep -E "cells$$|DFF|ICG|Chip area"
+	@echo "late synth: $$(cat $(@D)/runtime.txt)"
+
+# Map the change and list its cells, the flops named as in the patched netlist
+$(LATE)/delta/inputs.sha: $(LATE)/synth/ipf.v FORCE
+	$(call stamp,$< eco/context_filter.v flow/ipf/late_delta.tcl scripts/delta_cells.py,$(call settings,$(LATE_SETTINGS)))
+
+$(LATE)/delta/cells.tcl: $(LATE)/delta/inputs.sha
+	DELTA_SOURCE=eco/context_filter.v DELTA_NETLIST=$(@D)/context_filter.json \
+	  yosys -q -l $(@D)/yosys.log -c flow/ipf/late_delta.tcl >/dev/null
+	@grep -E "cells$$|DFF|Chip area" $(@D)/context_filter.stat.txt
+	python3 scripts/delta_cells.py $(@D)/context_filter.json --registers $(LATE)/synth/ipf.v --output $@
+
+# Insert, place, stitch, repair and route the change
+$(LATE)/eco/inputs.sha: $(BUILD)/final/ipf.odb $(LATE)/delta/cells.tcl FORCE
+	$(call stamp,$(BUILD)/final/ipf.odb $(BUILD)/final/ipf.spef $(BUILD)/final/chains.txt $(LATE)/delta/cells.tcl \
+	  $(SDC_FILES) $(FLOW_LIB) flow/ipf/setup.tcl flow/ipf/late_eco.tcl,$(call settings,$(LATE_SETTINGS)))
+
+$(LATE)/eco/ipf.odb: $(LATE)/eco/inputs.sha
+	STAGE_INPUT=$(BUILD)/final/ipf.odb START_SPEF=$(BUILD)/final/ipf.spef START_CHAINS=$(BUILD)/final/chains.txt \
+	  DELTA_CELLS=$(LATE)/delta/cells.tcl STAGE_OUTPUT=$@ $(TIMED) -o $(@D)/runtime.txt \
+	  $(OPENROAD_ROUTE) flow/ipf/late_eco.tcl 2>&1 | tee $(@D)/eco.log >/dev/null
+	@grep -E "^\[(FLOW|ERROR)" $(@D)/eco.log || true
+	@echo "late eco: $$(cat $(@D)/runtime.txt)"
+
+# Fill, netlist, chains and parasitics as for the frozen design
+$(LATE)/final/inputs.sha: $(LATE)/eco/ipf.odb FORCE
+	$(call stamp,$< $(SDC_FILES) $(FLOW_LIB) flow/ipf/setup.tcl flow/ipf/final.tcl,$(call settings,$(FINAL_SETTINGS)))
+
+$(LATE)/final/ipf.odb: $(LATE)/final/inputs.sha
+	STAGE_INPUT=$(LATE)/eco/ipf.odb STAGE_OUTPUT=$@ $(TIMED) -o $(@D)/runtime.txt \
+	  $(OPENROAD) flow/ipf/final.tcl 2>&1 | tee $(@D)/final.log >/dev/null
+	@grep -E "^\[(FLOW|ERROR)" $(@D)/final.log || true
+	@echo "late final: $$(cat $(@D)/runtime.txt)"
+
+$(LATE)/final/ipf.gds: $(LATE)/final/ipf.odb
+	$(call stream_gds,$(LATE))

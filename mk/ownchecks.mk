@@ -7,14 +7,15 @@ CHECK_CHAINS ?= $(firstword $(wildcard $(dir $(CHECK_NETLIST))chains.txt $(BUILD
   $(dir $(CHECK_NETLIST))chains.txt)
 CHECK_ODB ?= $(BUILD)/final/ipf.odb
 CHECK_PLACED_ODB ?= $(BUILD)/place/ipf.odb
+CHECK_DESIGN ?= design.json
 CHECK_OPENROAD_PYTHON = openroad -no_init -no_splash -exit -threads 4 -python
 
 .PHONY: scan-check idle-power vt-check utilization-check port-skew clock-insertion own-checks
-.PHONY: scan-check-fault idle-power-fault vt-check-fault utilization-check-fault port-skew-fault \
+.PHONY: scan-check-fault scan-plain-fault idle-power-fault vt-check-fault utilization-check-fault port-skew-fault \
   clock-insertion-fault own-checks-faults
 
 own-checks: scan-check idle-power vt-check utilization-check port-skew clock-insertion
-own-checks-faults: scan-check-fault idle-power-fault vt-check-fault utilization-check-fault port-skew-fault \
+own-checks-faults: scan-check-fault scan-plain-fault idle-power-fault vt-check-fault utilization-check-fault port-skew-fault \
   clock-insertion-fault
 
 # Shift a pattern through every chain of the netlist
@@ -24,7 +25,7 @@ scan-check:
 
 # Standard-cell power idle against the workload, on the netlist
 idle-power:
-	python3 scripts/idle_power.py --netlist $(CHECK_NETLIST) \
+	python3 scripts/idle_power.py --netlist $(CHECK_NETLIST) --design $(CHECK_DESIGN) \
 	  --out $(CHECKS_OUT)/idle_power --result $(CHECKS_OUT)/idle_power_pct.txt
 
 # SLVT share of the cells
@@ -71,6 +72,14 @@ scan-check-fault:
 	@for chain in 5 6; do grep -q "FAIL chain $$chain" $(FAULT_OUT)/scan.log || \
 	  { echo "$@: chain $$chain passed"; exit 1; }; done
 	@! grep -Eq "FAIL chain [01347]:" $(FAULT_OUT)/scan.log || { echo "$@: an intact chain failed"; exit 1; }
+
+# A plain flip-flop in the place of one scan flop
+scan-plain-fault:
+	@test -f $(CHECK_NETLIST) -a -f $(CHECK_CHAINS) || { echo "$@: no $(CHECK_NETLIST) or $(CHECK_CHAINS)"; exit 1; }
+	python3 scripts/scan_fault.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --faults tests/cases/scan_plain_flop.txt --output $(FAULT_OUT)/scan_plain/ipf.v
+	$(call require_miss,python3 scripts/scan_check.py --netlist $(FAULT_OUT)/scan_plain/ipf.v --chains $(CHECK_CHAINS) \
+	  --out $(FAULT_OUT)/scan_plain/run,$(FAULT_OUT)/scan_plain.log,1 flip-flops are not scan flops,2)
 
 # Open every clock gate, so that idle clocks every flop
 idle-power-fault:

@@ -42,10 +42,22 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def config_modes(config):
+    """The modes of a sign-off configuration and of the files it includes."""
+    data = tomllib.loads(config.read_text())
+    included = data.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    found = list(data.get("mode", []))
+    for path in included:
+        found.extend(config_modes(Path(path)))
+    return found
+
+
 def modes(config):
     """Each mode's name and SDC, as the sign-off configuration gives them."""
     found = {}
-    for mode in tomllib.loads(config.read_text()).get("mode", []):
+    for mode in config_modes(config):
         if mode.get("vars") or mode.get("corners"):
             raise Failed(f"mode {mode['name']} in {config} sets vars or corners, which the hand-off does not follow")
         if len(mode.get("sdc", [])) != 1:

@@ -78,20 +78,20 @@ class Miss(Exception):
     pass
 
 
-def bench_settings():
-    design = json.loads(Path("design.json").read_text())
+def bench_settings(design_path):
+    design = json.loads(design_path.read_text())
     bench = design.get("bench") or {}
     files = bench.get("files")
     if not files or bench.get("top") != "ipf_tb":
-        raise Miss("design.json names no bench ipf_tb")
+        raise Miss(f"{design_path} names no bench ipf_tb")
     period = design["clocks"][0]["period_ns"]
     return files, period
 
 
-def build(netlist, out, timeout):
+def build(netlist, design_path, out, timeout):
     """Compile the bench, the harness and the netlist with Verilator."""
     models = netlist_models.prepare(netlist, out / "models", fix_or_write=True)
-    files, period = bench_settings()
+    files, period = bench_settings(design_path)
     harness = out / "power_harness.sv"
     netlist_models.write_if_changed(harness, HARNESS)
     binary = out / "obj_dir" / "Vpower_harness"
@@ -253,6 +253,7 @@ def main():
     parser.add_argument("--netlist", type=Path, default=Path("build/ipf/final/ipf.v"))
     parser.add_argument("--odb", type=Path, help="default: ipf.odb beside the netlist")
     parser.add_argument("--spef", type=Path, help="default: ipf.spef beside the netlist, if there is one")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="names the bench to run")
     parser.add_argument("--out", type=Path, default=Path("build/ipf/idle_power"))
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--result", type=Path, help="file for the result line")
@@ -262,7 +263,7 @@ def main():
     try:
         for tool in ("verilator", "openroad"):
             netlist_models.need_tool(tool)
-        for path in (arguments.netlist, SDC, Path("design.json")):
+        for path in (arguments.netlist, SDC, arguments.design):
             if not path.is_file():
                 raise Miss(f"{path} is missing")
         odb = arguments.odb or arguments.netlist.parent / "ipf.odb"
@@ -277,7 +278,7 @@ def main():
 
         # Simulate both runs on the netlist and time each window's activity
         out.mkdir(parents=True, exist_ok=True)
-        binary, period = build(arguments.netlist, out, arguments.timeout)
+        binary, period = build(arguments.netlist, arguments.design, out, arguments.timeout)
         figures = {}
         for run in RUNS:
             window, vcd = simulate(binary, run, period, out, arguments.timeout)

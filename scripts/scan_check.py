@@ -18,6 +18,7 @@ PERIOD_NS = 10.0
 BUFFERS = re.compile(r"^(BUF|HB[0-9]|CKBUF)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTERS = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
+FLIP_FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_(R|L|SL)$")
 
 
 class Miss(Exception):
@@ -198,6 +199,11 @@ def main():
         netlist = read_netlist(arguments.netlist)
         print(f"scan_check: {arguments.netlist}: {len(netlist[0])} instances", flush=True)
         scan_flops = {name for name, master in netlist[0].items() if SCAN_FLOP.match(master)}
+        plain_flops = sorted(name for name, master in netlist[0].items()
+                             if FLIP_FLOP.match(master) and not SCAN_FLOP.match(master))
+        if plain_flops:
+            raise Miss(f"{len(plain_flops)} flip-flops are not scan flops, the first {plain_flops[0]}")
+        print(f"scan_check: every one of {len(scan_flops)} flip-flops is a scan flop", flush=True)
         listed = [name for chain in chains for name in chain]
         if len(set(listed)) != len(listed):
             raise Miss("a flop is listed twice in the chain list")

@@ -58,6 +58,11 @@ def main():
                 statement = text[start:end]
                 found = scan_input(statement)
                 text = text[:start] + statement[:found.start(1)] + "1'b0" + statement[found.end(1):] + text[end:]
+            # Put a plain flip-flop in the place of a scan flop
+            elif line[0] == "plain" and len(names) == 1:
+                start, end = instance_statement(text, names[0])
+                statement = re.sub(r"^(\s*)SDFH(x\d+)_", r"\1DFFHQN\2_", text[start:end])
+                text = text[:start] + statement + text[end:]
             else:
                 raise Miss(f"cannot parse the fault '{' '.join(line)}'")
             print(f"scan_fault: {line[0]} {' '.join(names)}", flush=True)
