@@ -18,3 +18,27 @@ reason = "the change is placed in free rows, so no signed-off cell, macro or pin
 figure = "eco_changed_pct"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed)"
 max = 2.0
+
+# Own checks on the changed design, each shown failing on its bad input in release runs
+[[fault]]
+name = "eco_xcheck_gate_open"
+patch = "tests/cases/xcheck_reorder_gate_open.patch"
+command = "make eco-xcheck"
+says = "xcheck: FAILED"
+release = true
+
+[[fault]]
+name = "eco_scan_chains_crossed_and_cut"
+build = "python3 scripts/scan_fault.py --netlist build/late/ipf/final/ipf.v --chains build/late/ipf/final/chains.txt --faults tests/cases/scan_fault.txt --output build/late/ipf/final/ipf.v"
+command = "make scan-check CHECK_NETLIST=build/late/ipf/final/ipf.v CHECKS_OUT=build/late/ipf/checks"
+says = "FAIL chain 2"
+needs = ["build/late/ipf/final/ipf.v", "build/late/ipf/final/chains.txt"]
+release = true
+
+[[fault]]
+name = "eco_scan_plain_flop"
+build = "python3 scripts/scan_fault.py --netlist build/late/ipf/final/ipf.v --chains build/late/ipf/final/chains.txt --faults tests/cases/scan_plain_flop.txt --output build/late/ipf/final/ipf.v"
+command = "make scan-check CHECK_NETLIST=build/late/ipf/final/ipf.v CHECKS_OUT=build/late/ipf/checks"
+says = "flip-flops are not scan flops"
+needs = ["build/late/ipf/final/ipf.v", "build/late/ipf/final/chains.txt"]
+release = true
