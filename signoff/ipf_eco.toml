@@ -8,10 +8,12 @@ odb = "build/late/ipf/final/ipf.odb"
 gds = "build/late/ipf/final/ipf.gds"
 
 # Outline, pins and every signed-off cell stay where sign-off left them
+# Fill is taken out for the change and placed again in the rows left free.
 [frozen]
 start = "build/ipf/final/ipf.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
-reason = "the change is placed in free rows, so no signed-off cell, macro or pin may move"
+except = ["FILLER_*"]
+reason = "fill cells give way to the new cells and are placed again around them"
 
 # Cells added, removed, resized or moved, as a share of the placed cells of the signed-off database
 [[goal]]

@@ -176,10 +176,11 @@ set trees [dict create \
 set scan_enable_copies [buffered_copies [$block findNet scan_en]]
 
 # Clock domains of the new flops: the release unit's gate, the free clock, the register unit's gate
+# The event and acknowledge flops have no enable, so the gate above each is its unit's own.
 set clocks [dict create \
   release_clk [clock_leaves [pin_net [clock_gate_of [design_inst "event_record\$_SDFF_PP0_"]] GCLK]] \
   core_clk [clock_leaves [[$block findBTerm clk] getNet]] \
-  registers_clk [clock_leaves [pin_net [clock_gate_of [design_inst "registers.count_q\[0\]\[0\]\$_SDFFCE_PN0P_"]] GCLK]]]
+  registers_clk [clock_leaves [pin_net [clock_gate_of [design_inst "reg_ack\$_SDFF_PP0_"]] GCLK]]]
 
 foreach port $delta_ports {
   lassign $port name direction
