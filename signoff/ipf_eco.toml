@@ -7,13 +7,12 @@ synth = "build/late/ipf/synth/ipf.v"
 odb = "build/late/ipf/final/ipf.odb"
 gds = "build/late/ipf/final/ipf.gds"
 
-# Outline, pins and every signed-off cell stay where sign-off left them
-# Fill is taken out for the change and placed again in the rows left free.
+# Outline, pins, the clock tree and every signed-off cell stay where sign-off left them
 [frozen]
 start = "build/ipf/final/ipf.odb"
-keep = ["outline", "pins", "pin_order", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells give way to the new cells and are placed again around them"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+except = ["event_context_drop*", "registers.drop_*"]
+reason = "the 18 new flops of the change are new sinks of the tree's leaf nets"
 
 # Cells added, removed, resized or moved, as a share of the placed cells of the signed-off database
 [[goal]]
