@@ -213,9 +213,11 @@ include mk/late_eco.mk
 
 # Whole sign-off
 # Rebuilds every stage up to the GDS and the late change on top of it, runs
-# signoff on both, then the project's own checks and the hand-off views of
-# both, writes what each found to build/signoff/summary.txt, and fails if any
-# of them fails. SIGNOFF_ARGS=--record renews both designs' rows of
+# signoff on both, one after the other since both renew runs/signoff.csv,
+# then the project's own checks and the hand-off views of both, each pair
+# side by side (the views straight from their script, since two makes would
+# stamp the same stages at once), writes what each found to
+# build/signoff/summary.txt, and fails if any of them fails. SIGNOFF_ARGS=--record renews both designs' rows of
 # runs/signoff.csv.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -225,20 +227,32 @@ LATE_CHECKS = CHECK_NETLIST=$(LATE)/final/ipf.v CHECK_ODB=$(LATE)/final/ipf.odb 
 
 signoff: gds late-eco
 	@mkdir -p build/signoff; rm -f $(CHECKS_OUT)/*.txt $(LATE)/checks/*.txt; status=0; \
-	  signoff run signoff/ipf.toml -j 8 $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/run.txt || status=1; \
-	  signoff run signoff/ipf_eco.toml -j 8 $(SIGNOFF_ARGS) 2>&1 | \
-	    tee build/signoff/run_eco.txt || status=1; \
-	  $(MAKE) -k xcheck own-checks 2>&1 | tee build/signoff/own_checks.txt || status=1; \
-	  $(MAKE) -k eco-xcheck own-checks $(LATE_CHECKS) 2>&1 | tee build/signoff/own_checks_eco.txt || status=1; \
-	  $(MAKE) handoff handoff-eco 2>&1 | tee build/signoff/handoff.txt || status=1; \
+	  echo "signoff: both designs, logs in build/signoff/run.txt and run_eco.txt"; \
+	  signoff run signoff/ipf.toml -j 8 $(SIGNOFF_ARGS) >build/signoff/run.txt 2>&1; echo $$? >build/signoff/run.status; \
+	  tail -n 1 build/signoff/run.txt; \
+	  signoff run signoff/ipf_eco.toml -j 8 $(SIGNOFF_ARGS) >build/signoff/run_eco.txt 2>&1; echo $$? >build/signoff/run_eco.status; \
+	  tail -n 1 build/signoff/run_eco.txt; \
+	  echo "signoff: own checks of both designs, logs in build/signoff/own_checks.txt and own_checks_eco.txt"; \
+	  { $(MAKE) -k xcheck own-checks >build/signoff/own_checks.txt 2>&1; echo $$? >build/signoff/own_checks.status; } & \
+	  { $(MAKE) -k eco-xcheck own-checks $(LATE_CHECKS) >build/signoff/own_checks_eco.txt 2>&1; \
+	    echo $$? >build/signoff/own_checks_eco.status; } & \
+	  wait; \
+	  echo "signoff: hand-off views of both designs, logs in build/signoff/handoff.txt and handoff_eco.txt"; \
+	  { $(HANDOFF_VIEWS) >build/signoff/handoff.txt 2>&1; echo $$? >build/signoff/handoff.status; } & \
+	  { $(HANDOFF_ECO_VIEWS) >build/signoff/handoff_eco.txt 2>&1; echo $$? >build/signoff/handoff_eco.status; } & \
+	  wait; \
+	  for part in run run_eco own_checks own_checks_eco handoff handoff_eco; do \
+	    [ "$$(cat build/signoff/$$part.status 2>/dev/null)" = 0 ] || { echo "signoff: $$part failed"; status=1; }; \
+	  done; \
 	  { echo "make signoff at commit $$(git rev-parse --short HEAD) on $$(date -u +%F)"; \
 	    echo "frozen design:"; tail -n 1 build/signoff/run.txt; \
 	    cat $(CHECKS_OUT)/*.txt || echo "own checks: no result"; \
 	    grep -E "^XCHECK (PASS|FAIL)|^xcheck: FAILED" build/signoff/own_checks.txt || echo "xcheck: no result line"; \
+	    grep -E "^handoff: " build/signoff/handoff.txt | tail -n 1 || echo "handoff: no result line"; \
 	    echo "late change:"; tail -n 1 build/signoff/run_eco.txt; \
 	    cat $(LATE)/checks/*.txt || echo "own checks: no result"; \
 	    grep -E "^XCHECK (PASS|FAIL)|^xcheck: FAILED" build/signoff/own_checks_eco.txt || echo "xcheck: no result line"; \
-	    grep -E "^handoff: (wrote|FAIL)" build/signoff/handoff.txt || echo "handoff: no result line"; \
+	    grep -E "^handoff: " build/signoff/handoff_eco.txt | tail -n 1 || echo "handoff: no result line"; \
 	    echo "exit status $$status"; } | tee $(SIGNOFF_SUMMARY); \
 	  exit $$status
 

@@ -9,8 +9,10 @@ HANDOFF_WORK ?= build/handoff/work
 $(BUILD)/final/ipf.v $(BUILD)/final/ipf.spef: $(BUILD)/final/ipf.odb ;
 
 # GDS, abstract, models, netlists, parasitics, constraints and reports of the final database
+HANDOFF_VIEWS = python3 scripts/handoff.py --final $(BUILD)/final --out $(HANDOFF_OUT) --work $(HANDOFF_WORK)
+
 handoff: $(BUILD)/final/ipf.odb $(BUILD)/final/ipf.gds $(BUILD)/final/ipf.v $(BUILD)/final/ipf.spef
-	python3 scripts/handoff.py --final $(BUILD)/final --out $(HANDOFF_OUT) --work $(HANDOFF_WORK)
+	$(HANDOFF_VIEWS)
 
 # A hand-off SDC that counts its budgets from the latest flop must time apart from the committed one
 handoff-sdc-fault:
@@ -35,6 +37,8 @@ handoff-views-fault:
 	  the abstract has no pin VSS,1)
 
 # The same views of the late change's database
+HANDOFF_ECO_VIEWS = python3 scripts/handoff.py --final $(LATE)/final --out build/handoff/ipf_eco \
+  --work build/handoff/work_eco --config signoff/ipf_eco.toml --signoff build/signoff/ipf_eco
+
 handoff-eco: $(LATE)/final/ipf.odb $(LATE)/final/ipf.gds
-	python3 scripts/handoff.py --final $(LATE)/final --out build/handoff/ipf_eco --work build/handoff/work_eco \
-	  --config signoff/ipf_eco.toml --signoff build/signoff/ipf_eco
+	$(HANDOFF_ECO_VIEWS)
