@@ -212,13 +212,12 @@ include mk/handoff.mk
 include mk/late_eco.mk
 
 # Whole sign-off
-# Rebuilds every stage up to the GDS and the late change on top of it, runs
-# signoff on both, one after the other since both renew runs/signoff.csv,
-# then the project's own checks and the hand-off views of both, each pair
-# side by side (the views straight from their script, since two makes would
-# stamp the same stages at once), writes what each found to
-# build/signoff/summary.txt, and fails if any of them fails. SIGNOFF_ARGS=--record renews both designs' rows of
-# runs/signoff.csv.
+# Rebuilds the frozen design to its GDS and the late change on top of it, and
+# runs signoff, the own checks and the hand-off views on both, with a summary
+# in build/signoff/summary.txt. The two signoff runs go one after the other,
+# since both write runs/signoff.csv under SIGNOFF_ARGS=--record. The views
+# come straight from their script, because two makes would stamp the same
+# stages at once.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY = build/signoff/summary.txt
