@@ -6,7 +6,6 @@ source flow/ipf/setup.tcl
 require_constrained
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $report_dir
 source $::env(DELTA_CELLS)
