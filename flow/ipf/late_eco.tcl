@@ -10,11 +10,6 @@ set report_dir [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $report_dir
 source $::env(DELTA_CELLS)
 
-# Time the signed-off wires from their SPEF
-# The placement estimate comes first, so that repair estimates the nets that
-# the change adds or alters the same way. The SPEF then replaces it on every
-# signed-off net (24.5 ps of setup slack at SS either way on the fifth run).
-estimate_parasitics -placement
 time_on_spef $::env(START_SPEF)
 report_corner_slack "signed off"
 
