@@ -46,8 +46,7 @@ Checking it
 -----------
 
 ``signoff/ipf_eco.toml`` includes the locked limits of the frozen design and reads the design
-from ``eco/design.json``, which names the patched copy. It has no physical files yet, so run
-only the function checks:
+from ``eco/design.json``, which names the patched copy. Its function checks run alone with:
 
 ===========================  =============================================================
 Command                      What it does
@@ -167,6 +166,46 @@ The RTL did not change for the review of the late change's rules. Both faults th
 drop pulse left set under a shut gate, and a compare on unreset record flops) were absent, as
 the design review records.
 
-Not run yet: gate simulation, synthesis, timing of the compare on the skid's load enables, the
-scan splice of the 18 new flops and every other physical check, which need the flow on the
-patched RTL and the ECO script.
+The RTL's own function checks above were run before the ECO existed. Its physical checks are in
+the next section.
+
+
+The ECO on the signed-off database
+----------------------------------
+
+The frozen RTL, flow and database stay as they are, and ``make late-eco`` builds the change on
+top of the final database of the frozen design (``build/ipf/final/``) into ``build/late/ipf/``:
+
+================================  =================================================================
+Step                              What it does
+================================  =================================================================
+``build/late/ipf/synth/``         the patched RTL synthesized by the frozen synthesis script, the
+                                  reference for equivalence (``files.synth`` of the ECO)
+``build/late/ipf/delta/``         ``context_filter.v`` mapped with the same cells and script
+                                  settings, and its cell list with each flop named as the
+                                  patched netlist names its register
+``build/late/ipf/eco/``           ``flow/ipf/late_eco.tcl``: the change inserted, placed, spliced
+                                  into the scan chains, repaired and routed
+``build/late/ipf/final/``         the frozen design's final script: fill, netlist, chains,
+                                  extraction and timing, then the GDS
+================================  =================================================================
+
+``context_filter.v`` is the change in gates: the two context compares, the gating of the two
+skid enables and of the two valid flags, the drop pulse, its sample, the register unit's active
+flag and the 16-bit count with its read path into ``reg_rdata[31:16]``. Its ports are nets of the
+signed-off database. Registers are read from their ``QN`` pins, and each new output takes over
+one pin of a signed-off cell, whose old net then feeds the matching input. ``late_eco.tcl`` finds
+every net by query and stops if any is missing or ambiguous. The 18 flops become ``SDFH`` scan
+flops and are spliced into the chain that passes nearest to their unit, each before that chain's
+flop nearest to it. Repair may change only the nets that the change adds or touches. Every
+signed-off cell stays locked while the new cells are legalized, and only the changed nets are
+routed again.
+
+``signoff/ipf_eco.toml`` includes the same locked limits and shared settings as
+``signoff/ipf.toml``, reads the patched RTL and bench through ``eco/design.json``, and has a
+``[frozen]`` table against the signed-off final database. It keeps the outline, the pins, the pin
+order, the placement of every signed-off cell (macros included) and the clock tree, whose only
+new sinks may be the 18 flops. Its goal ``eco_changed_pct`` bounds the cells added, removed,
+resized and moved at 2% of the placed cells of the signed-off database. ``make signoff`` runs it
+after the frozen design's sign-off, then the own checks of both designs and both sets of
+hand-off views.

@@ -432,23 +432,20 @@ check_placement -verbose
 set instances_after [llength [$block getInsts]]
 flow_note "[expr {$instances_after - $instances_before}] cells added to $instances_before, [llength $new_cells] of them the change"
 
-# Route the changed nets
-# The global router takes up the wires of the nets it routes again. Any
-# other net with a changed pin loses its wires here, and every other wire stays.
+# Route the design again in detail from its guides
+# With only the changed nets taken up, the router stopped in its third pass
+# on a pin of an untouched net that it had given no access point (DRT-1231,
+# predecoder.target_low_q[207]/SI, 28 minutes in), as the frozen design's ECO
+# stage once did. Every wire is taken up instead, and the untouched nets keep
+# their guides.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
-set taken 0
-set unrouted 0
+set wires 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL" && [dict exists $touched_names [$net getName]]} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr wires
 }
-flow_note "$taken more wires taken up, $unrouted nets to route"
+flow_note "$wires wires taken up, [dict size $touched_names] nets changed"
 detailed_route -output_drc $report_dir/drc.txt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION)
 global_connect
 require_supplies_connected
