@@ -1,0 +1,72 @@
+Late change as an ECO
+=====================
+
+The context filter goes into the signed-off database as a netlist change made by
+``make late-eco``. Its logic is written once more as a small module,
+``eco/context_filter.v``, whose ports are nets of the signed-off design: the QN pins of
+the registers it reads, the two skid load enables, the D pins of the valid flags, the
+register unit's active flag and ``reg_rdata[31:16]``, the reset and ``btb_ready`` trees
+and the three clocks. Yosys maps it with the frozen design's cells and script
+(``flow/ipf/late_delta.tcl``), and ``scripts/delta_cells.py`` lists its cells, naming each
+of its 18 flops as the patched RTL's own synthesis names the register. The logic takes
+no constant, so no tie cell is needed.
+
+``flow/ipf/late_eco.tcl`` finds every attachment by query: registers by name, the skid
+enables as the enables of the gates that clock ``btb_record`` and ``spare_q``, the
+request as the enable of the gate that clocks ``reg_rdata``, and the clock of each new
+flop as the leaf nearest it below its own unit's gate (the free clock for the drop
+sample). It places the new cells at the middle of what they connect to, legalizes them
+with every signed-off cell locked, splices the flops into the scan chains, and repairs
+slew, setup and hold with every untouched net held. It then takes up every wire and
+routes the design again in detail from its guides, which were kept for every untouched
+net (trial 5 below shows why not only the changed nets). The final stage's script then
+fills, writes the netlist, traces the chains and times the extracted database, as for
+the frozen design.
+
+
+Trials
+------
+
+The script was first run on the final database of the fifth whole run while the sixth
+ran its flow, then on the sixth run's, which came out the same file (sha256
+``2999362350122701``).
+
+===========  ===============================================================================
+Trial        Result
+===========  ===============================================================================
+1            stopped in hold repair (RSZ-3009): with every signed-off cell held, the repair
+             could not buffer the new scan hop in front of a held flop. The cells are free
+             since, and only the untouched nets are held.
+2            188 cells and 16 hold buffers placed (largest move 4.5 um in legalization), all
+             18 flops in chain 6; global routing took up the wires of the changed nets, and
+             333 nets were left to route. Detailed routing was stopped in its first pass:
+             it held 22 GB beside the sixth run's routing, with 3 GB of memory left.
+3            the same script up to global routing, saved unrouted: signoff's ``equiv``,
+             ``rtl``, ``gatesim``, ``structure`` and ``frozen`` (outline, pins, pin order,
+             placement and clock tree, with the 18 flops as its only new sinks) pass on it
+             with the patched RTL and bench
+4            on the sixth run's database, with every net estimated from placement before
+             the SPEF was read, so that repair would estimate the new nets too: stopped at
+             repair with EST-0104 (inconsistent parasitics state). The estimate was taken
+             out again.
+5            as trial 2 on the sixth run's database, 204 cells placed and 336 nets to route:
+             the detailed router stopped after 28 minutes, in its third pass, on a pin of
+             an untouched net without an access point (DRT-1231,
+             ``predecoder.target_low_q[207]$_DFF_P_/SI``), after 1,343 and 764 markers in
+             its first two passes. The markers were not read. A likely cause is wires of
+             other nets over the rows that the fill left to the new cells, which the router
+             then tears up without the access points of their pins.
+6            every wire taken up and the whole design routed again from its guides, as the
+             frozen design's ECO stage does
+===========  ===============================================================================
+
+From ``signoff run --only equiv,frozen,structure`` and ``--only gatesim,rtl`` on trial 3:
+
+::
+
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  equiv        6 of 6 items passed, 84 s
+    PASS  gatesim      24 of 24 items passed, 214 s
+    PASS  rtl          6 of 6 items passed, 285 s
+    PASS  frozen       6 of 6 items passed, 79 s
+            note: clock_tree: frozen.except allows 18 changes
