@@ -14,6 +14,7 @@ MACRO_COLOURS = {
     "fakeregfile_64x64": (60, 160, 80),
 }
 PIN_COLOUR = (200, 30, 30)
+MARK_COLOUR = (220, 0, 200)
 BACKGROUND = (250, 250, 250)
 CELL_DENSE = (70, 70, 70)
 
@@ -54,7 +55,8 @@ def read_def(path):
         words = statement.split()
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         if words and words[0] == "-" and placed:
-            components.append((words[2], int(placed.group(1)) / units, int(placed.group(2)) / units, placed.group(3)))
+            components.append((words[2], int(placed.group(1)) / units, int(placed.group(2)) / units, placed.group(3),
+                               words[1]))
     for statement in pins_text.group(0).split(";")[1:]:
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
         if "USE SIGNAL" in statement and placed:
@@ -81,6 +83,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEF files")
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--mark", help="draw the instances whose names match this pattern in magenta")
     arguments = parser.parse_args()
 
     sizes = read_macro_sizes(arguments.lef)
@@ -94,7 +97,7 @@ def main():
 
     # Count cells into pixels for a density shade
     density = [0] * (width * height)
-    for master, x, y, _ in components:
+    for master, x, y, _, _ in components:
         if master in MACRO_COLOURS or master.startswith(("FILLER", "TAPCELL", "DECAP")):
             continue
         column = min(width - 1, int((x - die[0]) * scale))
@@ -108,7 +111,7 @@ def main():
 
     # Fill macros by type
     macros = 0
-    for master, x, y, orient in components:
+    for master, x, y, orient, _ in components:
         if master not in MACRO_COLOURS:
             continue
         if master not in sizes:
@@ -125,6 +128,25 @@ def main():
             for column in range(max(0, left), min(width, right)):
                 edge = row in (top, bottom - 1) or column in (left, right - 1)
                 pixels[row * width + column] = (20, 20, 20) if edge else MACRO_COLOURS[master]
+
+    # Mark the named instances
+    marked = 0
+    if arguments.mark:
+        pattern = re.compile(arguments.mark)
+        for _, x, y, _, name in components:
+            if not pattern.search(name.replace("\\", "")):
+                continue
+            marked += 1
+            column = min(width - 1, max(0, int((x - die[0]) * scale)))
+            row = min(height - 1, max(0, height - 1 - int((y - die[1]) * scale)))
+            for d_row in range(-1, 2):
+                for d_column in range(-1, 2):
+                    r, c = row + d_row, column + d_column
+                    if 0 <= r < height and 0 <= c < width:
+                        pixels[r * width + c] = MARK_COLOUR
+        if not marked:
+            sys.exit(f"layout_picture: no instance matches {arguments.mark}")
+        print(f"layout_picture: {marked} instances marked")
 
     # Mark pins
     for x, y in pins:
