@@ -218,7 +218,8 @@ include mk/late_eco.mk
 # runs, which go one after the other, since both write runs/signoff.csv under
 # SIGNOFF_ARGS=--record. Each design's views follow its signoff run, whose IR
 # drop report they copy. They come straight from their script, because two
-# makes would stamp the same stages at once.
+# makes would stamp the same stages at once. signoff refuses --release with
+# --record, so release runs are separate.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY = build/signoff/summary.txt
@@ -228,19 +229,19 @@ LATE_CHECKS = CHECK_NETLIST=$(LATE)/final/ipf.v CHECK_ODB=$(LATE)/final/ipf.odb 
 signoff: gds late-eco
 	@mkdir -p build/signoff; rm -f $(CHECKS_OUT)/*.txt $(LATE)/checks/*.txt build/signoff/*.status; status=0; \
 	  echo "signoff: own checks of both designs, logs in build/signoff/own_checks.txt and own_checks_eco.txt"; \
-	  { $(MAKE) -k xcheck own-checks >build/signoff/own_checks.txt 2>&1; echo $$? >build/signoff/own_checks.status; } & \
-	  { $(MAKE) -k eco-xcheck own-checks $(LATE_CHECKS) >build/signoff/own_checks_eco.txt 2>&1; \
-	    echo $$? >build/signoff/own_checks_eco.status; } & \
+	  { $(MAKE) -k xcheck own-checks >build/signoff/own_checks.txt 2>&1 && echo 0 >build/signoff/own_checks.status || echo $$? >build/signoff/own_checks.status; } & \
+	  { $(MAKE) -k eco-xcheck own-checks $(LATE_CHECKS) >build/signoff/own_checks_eco.txt 2>&1 \
+	    && echo 0 >build/signoff/own_checks_eco.status || echo $$? >build/signoff/own_checks_eco.status; } & \
 	  echo "signoff: the frozen design, log in build/signoff/run.txt"; \
-	  signoff run signoff/ipf.toml -j 8 $(SIGNOFF_ARGS) >build/signoff/run.txt 2>&1; echo $$? >build/signoff/run.status; \
+	  signoff run signoff/ipf.toml -j 8 $(SIGNOFF_ARGS) >build/signoff/run.txt 2>&1 && echo 0 >build/signoff/run.status || echo $$? >build/signoff/run.status; \
 	  tail -n 1 build/signoff/run.txt; \
 	  echo "signoff: hand-off views of the frozen design, log in build/signoff/handoff.txt"; \
-	  { $(HANDOFF_VIEWS) >build/signoff/handoff.txt 2>&1; echo $$? >build/signoff/handoff.status; } & \
+	  { $(HANDOFF_VIEWS) >build/signoff/handoff.txt 2>&1 && echo 0 >build/signoff/handoff.status || echo $$? >build/signoff/handoff.status; } & \
 	  echo "signoff: the late change, log in build/signoff/run_eco.txt"; \
-	  signoff run signoff/ipf_eco.toml -j 8 $(SIGNOFF_ARGS) >build/signoff/run_eco.txt 2>&1; echo $$? >build/signoff/run_eco.status; \
+	  signoff run signoff/ipf_eco.toml -j 8 $(SIGNOFF_ARGS) >build/signoff/run_eco.txt 2>&1 && echo 0 >build/signoff/run_eco.status || echo $$? >build/signoff/run_eco.status; \
 	  tail -n 1 build/signoff/run_eco.txt; \
 	  echo "signoff: hand-off views of the late change, log in build/signoff/handoff_eco.txt"; \
-	  $(HANDOFF_ECO_VIEWS) >build/signoff/handoff_eco.txt 2>&1; echo $$? >build/signoff/handoff_eco.status; \
+	  $(HANDOFF_ECO_VIEWS) >build/signoff/handoff_eco.txt 2>&1 && echo 0 >build/signoff/handoff_eco.status || echo $$? >build/signoff/handoff_eco.status; \
 	  wait; \
 	  for part in run run_eco own_checks own_checks_eco handoff handoff_eco; do \
 	    [ "$$(cat build/signoff/$$part.status 2>/dev/null)" = 0 ] || { echo "signoff: $$part failed"; status=1; }; \
