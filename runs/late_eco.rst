@@ -57,7 +57,8 @@ Trial        Result
              other nets over the rows that the fill left to the new cells, which the router
              then tears up without the access points of their pins.
 6            every wire taken up and the whole design routed again from its guides, as the
-             frozen design's ECO stage does
+             frozen design's ECO stage does: 0 router markers in the seventh pass, 45 minutes
+             and 25.6 GB for the whole ECO session on 12 threads. This is the ECO of record.
 ===========  ===============================================================================
 
 From ``signoff run --only equiv,frozen,structure`` and ``--only gatesim,rtl`` on trial 3:
@@ -70,3 +71,47 @@ From ``signoff run --only equiv,frozen,structure`` and ``--only gatesim,rtl`` on
     PASS  rtl          6 of 6 items passed, 285 s
     PASS  frozen       6 of 6 items passed, 79 s
             note: clock_tree: frozen.except allows 18 changes
+
+
+The ECO of record
+-----------------
+
+``make late-eco`` in the clean checkout of the sixth whole run, at commit ``07b9d8c``, on the
+signed-off database (sha256 ``2999362350122701``). No later commit changes a file that it
+reads.
+
+======================================  ===================================================
+Step                                    Result
+======================================  ===================================================
+patched RTL synthesized                 35,875 cells by Yosys's count (36,002 for the frozen
+                                        RTL), 7,357 flops, 18 more than the frozen netlist
+change mapped                           188 cells, 18 of them flops, 21.97 um2, no constant
+attached and placed                     188 cells and 188 nets; largest legalization move
+                                        4.5 um, no signed-off cell moved
+scan splice                             all 18 flops into chain 6 (917 to 935 flops), the
+                                        drop pulse before ``record_release.spare_q[76]``,
+                                        the 17 register flops among ``registers.count_q``
+repair                                  no setup violation; 16 hold buffers on the new scan
+                                        hops and enables; no signed-off cell resized
+routing                                 44,538 wires taken up, 336 nets changed; markers
+                                        13,539, 1,673, 960, 32, 6, 6, 0 over seven passes
+final stage                             chains of 917, 917, 918, 917, 917, 918, 935 and 918
+                                        flops traced; 204 cells more than the start
+======================================  ===================================================
+
+The flow's timing of the extracted database (final stage, SS and FF loaded):
+
+=============================  =====================  =====================
+Figure                         frozen design (run 6)  late change
+=============================  =====================  =====================
+setup at SS                    +24.5 ps               +7.4 ps
+hold at SS                     +11.2 ps               +11.2 ps
+hold at FF                     +4.6 ps                +4.1 ps
+worst setup path               ``hit_pointer[0]`` to  ``btb_ready`` to the
+                               ``_61754_/ENA``        output register's gate
+                                                      enable ``_61751_/ENA``
+=============================  =====================  =====================
+
+The new worst path runs from ``btb_ready`` through the frozen enable logic and the ECO's AND
+gate to the gate of the 256 ``btb_record`` flops. Five levels, +7.4 ps; the spare entry's gate
+enable follows at +11.8 ps. The compare itself reads only flops and is ready early.
