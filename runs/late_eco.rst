@@ -77,8 +77,8 @@ The ECO of record
 -----------------
 
 ``make late-eco`` in the clean checkout of the sixth whole run, at commit ``07b9d8c``, on the
-signed-off database (sha256 ``2999362350122701``). No later commit changes a file that it
-reads.
+signed-off database (sha256 ``2999362350122701``). Later commits change none of its scripts
+and only the document hunks of the patch.
 
 ======================================  ===================================================
 Step                                    Result
