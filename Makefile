@@ -226,6 +226,11 @@ SIGNOFF_SUMMARY = build/signoff/summary.txt
 LATE_CHECKS = CHECK_NETLIST=$(LATE)/final/ipf.v CHECK_ODB=$(LATE)/final/ipf.odb PORT_SKEW_ODB=$(LATE)/final/ipf.odb \
   CHECK_DESIGN=eco/design.json CHECKS_OUT=$(LATE)/checks
 
+# The own checks on the late change's final netlist and database
+.PHONY: eco-own-checks
+eco-own-checks: late-eco
+	$(MAKE) own-checks $(LATE_CHECKS)
+
 signoff: gds late-eco
 	@mkdir -p build/signoff; rm -f $(CHECKS_OUT)/*.txt $(LATE)/checks/*.txt build/signoff/*.status; status=0; \
 	  echo "signoff: own checks of both designs, logs in build/signoff/own_checks.txt and own_checks_eco.txt"; \

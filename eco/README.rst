@@ -198,14 +198,17 @@ one pin of a signed-off cell, whose old net then feeds the matching input. ``lat
 every net by query and stops if any is missing or ambiguous. The 18 flops become ``SDFH`` scan
 flops and are spliced into the chain that passes nearest to their unit, each before that chain's
 flop nearest to it. Repair may change only the nets that the change adds or touches. Every
-signed-off cell stays locked while the new cells are legalized, and only the changed nets are
-routed again.
+signed-off cell stays locked while the new cells are legalized. The router then takes up every
+wire and routes the whole design again from its global routes, which are kept for every untouched
+net, because a route of the changed nets alone stopped on a pin of an untouched net
+(runs/late_eco.rst, trial 5).
 
 ``signoff/ipf_eco.toml`` includes the same locked limits and shared settings as
 ``signoff/ipf.toml``, reads the patched RTL and bench through ``eco/design.json``, and has a
 ``[frozen]`` table against the signed-off final database. It keeps the outline, the pins, the pin
-order, the placement of every signed-off cell (macros included) and the clock tree, whose only
-new sinks may be the 18 flops. Its goal ``eco_changed_pct`` bounds the cells added, removed,
+order, the placement of every signed-off cell (macros included) and the clock tree. Its only
+exceptions are the 18 new flops (``event_context_drop*`` and ``registers.drop_*``), which are new
+sinks of the tree's leaf nets, and the table says so as its reason. Its goal ``eco_changed_pct`` bounds the cells added, removed,
 resized and moved at 2% of the placed cells of the signed-off database. ``make signoff`` runs it
 after the frozen design's sign-off, then the own checks of both designs and both sets of
 hand-off views.

@@ -3,7 +3,10 @@
 HANDOFF_OUT ?= build/handoff/ipf
 HANDOFF_WORK ?= build/handoff/work
 
-.PHONY: handoff handoff-eco handoff-sdc-fault handoff-views-fault
+.PHONY: handoff handoff-frozen handoff-eco handoff-sdc-fault handoff-views-fault
+
+# Views of both signed-off forms: the frozen design and the late change
+handoff: handoff-frozen handoff-eco
 
 # The netlist and the parasitics are written with the final database
 $(BUILD)/final/ipf.v $(BUILD)/final/ipf.spef: $(BUILD)/final/ipf.odb ;
@@ -11,7 +14,7 @@ $(BUILD)/final/ipf.v $(BUILD)/final/ipf.spef: $(BUILD)/final/ipf.odb ;
 # GDS, abstract, models, netlists, parasitics, constraints and reports of the final database
 HANDOFF_VIEWS = python3 scripts/handoff.py --final $(BUILD)/final --out $(HANDOFF_OUT) --work $(HANDOFF_WORK)
 
-handoff: $(BUILD)/final/ipf.odb $(BUILD)/final/ipf.gds $(BUILD)/final/ipf.v $(BUILD)/final/ipf.spef
+handoff-frozen: $(BUILD)/final/ipf.odb $(BUILD)/final/ipf.gds $(BUILD)/final/ipf.v $(BUILD)/final/ipf.spef
 	$(HANDOFF_VIEWS)
 
 # A hand-off SDC that counts its budgets from the latest flop must time apart from the committed one
