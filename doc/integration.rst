@@ -6,19 +6,21 @@ for each core. Every signal pin is on the north, south or west edge, the supply 
 chip's M8 straps, and one clock drives the whole block. The ports and their protocols are given in
 "Voltri-IPF interface", and the block's design in "Voltri-IPF specification".
 
-The views are written by ``make handoff`` from the final database into ``build/handoff/ipf/``. Run
-it after ``make signoff``, so that the drop report is sign-off's own. The target fails if a view
+The views are written by ``make handoff`` from the final database into ``build/handoff/ipf/``, and
+those of the late change from its ECO database into ``build/handoff/ipf_eco/``. ``make signoff``
+writes both, and so does ``make handoff`` after it, so that the drop report is sign-off's own. The target fails if a view
 can't be written or read back, and ``handoff.txt`` in the same folder lists every file with its
 size, the worst slack of each mode and corner, the insertion delay without a driver and the IR drop.
 The abstract and the models have been read back by OpenROAD only, and no chip-level flow has used
 them yet.
 
-The figures in this guide come from ``scripts/handoff.py``, the script of ``make handoff``, run on
-the signed-off final database of the fourth whole sign-off run (flow of commit 3c4d178, sha256
-``ae3b70460292``), described in "Whole sign-off from a clean checkout", section "Fourth whole run
-(commit 3c4d178)". Sign-off read ``SIGNOFF PASS`` on that database, and the hand-off sessions time
-it as sign-off did, with setup +28.0 ps at SS and hold +4.3 ps at FF, +8.8 ps at TT and +8.4 ps at
-SS in both modes.
+The figures in this guide come from ``scripts/handoff.py``, the script of ``make handoff``, run by
+``make signoff`` in the seventh whole sign-off run (build of commit 3a3e271), described in "Whole
+sign-off from a clean checkout", section "Seventh run". The frozen design's final database there
+(sha256 ``2999362350122701``) is bit for bit that of the fifth and sixth runs. Sign-off read
+``SIGNOFF PASS`` on it, also as a release run, and the hand-off sessions time it as sign-off did,
+with setup +24.5 ps at SS and hold +4.6 ps at FF, +12.6 ps at TT and +11.2 ps at SS in both modes.
+The late change has views of its own, described in section "Late change" below.
 
 
 Views
@@ -29,9 +31,9 @@ File                        Size           Contents
 ==========================  =============  ===========================================================
 ``ipf.gds``                 92 MB          layout, with the SRAMs as empty cells
 ``ipf.lef``                 155 kB         abstract: pins, supply straps, obstructions on M1 to M7
-``ipf.v``                   5.1 MB         netlist without taps and fill (42,526 instances)
-``ipf_physical.v``          39 MB          netlist of every cell with its supply pins (551,845
-                                           instances, 509,319 of them taps and fill)
+``ipf.v``                   5.2 MB         netlist without taps and fill (43,170 instances)
+``ipf_physical.v``          39 MB          netlist of every cell with its supply pins (550,228
+                                           instances, 507,058 of them taps and fill)
 ``liberty/ipf_SS.lib``      0.74 MB        timing model at SS, and the same at TT and FF
 ``spef/ipf_SS.spef``        80 MB          parasitics, and the same at TT and FF
 ``sdc/ipf_func_SS.sdc``     4.7 kB         constraints of the functional mode at SS, and for each
@@ -69,7 +71,7 @@ straps on M7 that run the full height of the core:
 
 .. begin generated supplies
 
-.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 ae3b70460292); run it again rather than edit.
+.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 299936235012); run it again rather than edit.
 
 ===  =====  ======  ============  ===========  ==========  ==========  ================
 Net  Layer  Straps  First x (um)  Last x (um)  Pitch (um)  Width (um)  y (um)
@@ -99,9 +101,9 @@ Net      Drop (%)  Drop (mV)  Worst at
 ``VSS``  2.52      17.6       ``reorder.bank[3].ram.ram``
 =======  ========  =========  ===========================
 
-The block draws 130.2 mW on the workload, 114.2 mW of it in the macros. On the same database the
-flow's own analysis gave 2.26% on ``VDD`` and 2.55% on ``VSS``, from 24.3 mW in the cells and
-117.7 mW in the macros.
+The block draws 130.3 mW on the workload, 114.2 mW of it in the macros. On the database of the
+fourth run, whose drop sign-off read the same to 0.01%, the flow's own analysis gave 2.26% on
+``VDD`` and 2.55% on ``VSS``, from 24.3 mW in the cells and 117.7 mW in the macros.
 
 
 Clock
@@ -113,9 +115,9 @@ the ``clk`` pin, in the functional mode with no driver on the pin:
 ======  =========  =====  ========  =========================
 Corner  Mean (ps)  Least  Greatest  Mean with a BUFx4 driver
 ======  =========  =====  ========  =========================
-SS      301.0      275.0  338.8     322.3
-TT      226.6      206.6  257.2     239.9
-FF      185.4      165.8  213.2     194.6
+SS      300.2      273.7  339.6     321.5
+TT      225.9      206.0  261.8     239.2
+FF      184.8      165.3  218.9     194.0
 ======  =========  =====  ========  =========================
 
 These are the sessions that wrote the timing models, on the database named above. The last column
@@ -194,6 +196,56 @@ chain ends sit on the west edge with 5,000 ps outside in shift, which leaves roo
 the chip's scan pins.
 
 
+Late change
+-----------
+
+The late change (a context filter at record release, counted in ``STATUS[31:16]``) is built as an
+ECO on the frozen design's signed-off database, and it is signed off on its own
+(``signoff run signoff/ipf_eco.toml``). Its views are in ``build/handoff/ipf_eco/``, with the same
+files and names as the frozen design's. They come from the same run as the figures above, on the
+ECO database with sha256 ``3c643aed59f0``. Sign-off's ``frozen`` check found no change to the
+outline, the pins, the pin order, the placement of any signed-off cell or the clock tree other than
+the 18 new flops on its leaves, and ``scripts/pin_table.py`` writes the pin and strap tables of this
+guide unchanged from it. So a copy of either design places, connects and is fed alike, and the
+abstracts differ in no pin.
+
+What differs for chip integration:
+
+* Function. ``STATUS[31:16]`` counts the records dropped because their context did not match
+  ``CONTEXT``, and software must write ``CONTEXT`` after every reset before it wants records, since
+  the register is 0 after reset. The rules are in the late change's interface document (``make
+  eco-source`` writes it to ``build/late/src/doc/interface.rst``), section "Context filter".
+* Scan. Chain 6 has 935 flops (917 before), so shifting it takes 18 more cycles; the other seven
+  chains are unchanged. ``scan_chains.txt`` of the late change gives the order. Chain 6 still
+  passes its bit on inverted.
+* Timing. ``btb_ready`` now also reaches the clock gates of ``btb_record`` and the output skid's
+  spare entry through one more gate, and that path is the block's worst setup path. Its inside
+  share, from the budget reference to the gate, still fits the 628 ps that the budget gives the
+  ``btb_*`` ports. The worst slack of each mode and corner with the hand-off SDC:
+
+  =====  ======  ==========  =======  ===========================
+  Mode   Corner  Setup       Hold     Budget reference
+  =====  ======  ==========  =======  ===========================
+  func   SS      3.7 ps      11.2 ps  ``tracker.entry_q[21][63]``
+  func   TT      208.0 ps    12.2 ps  ``logger.write_pointer[3]``
+  func   FF      273.5 ps    4.1 ps   ``tracker.entry_q[35][55]``
+  shift  SS      4,342.7 ps  11.2 ps  as func
+  shift  TT      4,547.0 ps  12.2 ps  as func
+  shift  FF      4,657.3 ps  4.1 ps   as func
+  =====  ======  ==========  =======  ===========================
+
+* Clock. Insertion delay without a port driver is 300.4, 226.1 and 185.0 ps at SS, TT and FF
+  (least 273.8, 206.8 and 166.1, greatest 339.7, 261.9 and 218.9 ps, over 7,357 flops), within
+  0.3 ps of the frozen design's. With a ``BUFx4`` driver sign-off reads 321.8, 239.4 and 194.2 ps.
+* Supply. Sign-off's static drop is 2.22% on ``VDD`` and 2.52% on ``VSS``, at the same macros, on
+  130.4 mW of workload power, 114.2 mW of it in the macros.
+* Size of the views. The netlist without taps and fill has 43,374 instances, the one with them
+  549,577; the GDS is 92.7 MB and each SPEF 81 MB.
+
+The late change's views rest on the same abstract SRAM models as the frozen design's, and are
+estimates in the same places (section "Estimates").
+
+
 Estimates
 ---------
 
@@ -218,7 +270,7 @@ coordinate up. Positions are pin centres from the block's lower left corner.
 
 .. begin generated pins
 
-.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 ae3b70460292); run it again rather than edit.
+.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 299936235012); run it again rather than edit.
 
 =================  =========  =====  =====  =======  =======
 Pin                Direction  Edge   Layer  x (um)   y (um)

@@ -78,7 +78,10 @@ The ECO of record
 
 ``make late-eco`` in the clean checkout of the sixth whole run, at commit ``07b9d8c``, on the
 signed-off database (sha256 ``2999362350122701``). Later commits change none of its scripts
-and only the document hunks of the patch.
+and only the document hunks of the patch. The seventh whole run (runs/signoff_whole.rst) built
+it again from a clean checkout at commit ``3a3e271`` on a new machine, on the same database,
+and repeated every step below and the same layout picture; its ECO session took 4,065 s and
+24.9 GB beside a release run of the frozen design.
 
 ======================================  ===================================================
 Step                                    Result
@@ -115,3 +118,38 @@ worst setup path               ``hit_pointer[0]`` to  ``btb_ready`` to the
 The new worst path runs from ``btb_ready`` through the frozen enable logic and the ECO's AND
 gate to the gate of the 256 ``btb_record`` flops. Five levels, +7.4 ps; the spare entry's gate
 enable follows at +11.8 ps. The compare itself reads only flops and is ready early.
+
+
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/ipf_eco.toml`` in the seventh whole run, on the ECO database of that
+run: ``SIGNOFF PASS ipf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record``. The release run on the same build is recorded in runs/signoff_whole.rst.
+
+=====================================  ======================================================
+Item                                   Sign-off's figure
+=====================================  ======================================================
+``frozen``                             outline, pins, pin order, placement and clock tree: 0
+                                       changes each, with the 18 new flops as the clock tree's
+                                       only allowed changes
+cells added, removed, resized, moved   204, 0, 0, 0
+``eco_changed_pct``                    0.47% of the 43,148 placed cells of the signed-off
+                                       database (at most 2%)
+nets whose wires changed               21,318, since every wire was taken up and routed again;
+                                       336 nets changed their connections
+setup at SS                            +3.7 ps, ``btb_ready`` to ``_61751_/ENA``
+hold at FF                             +4.1 ps, ``miss_in.hold_q[38]`` to ``[37]/SI``, the
+                                       frozen design's worst hop (+4.6 ps there)
+equivalence with the patched RTL       PASS, resynthesized by the frozen synthesis script
+bench, coverage, mutants               12 runs; 100% lines and branches; 100% of mutants,
+                                       100% in control logic
+=====================================  ======================================================
+
+Sign-off times the new worst path 3.7 ps below the flow's final stage (+7.4 ps). The two
+reports of the path (the final stage's ``setup_slow.txt`` and sign-off's ``setup.rpt`` of
+func at SS) have the same cells and delays from ``btb_ready`` to ``_61751_/ENA`` (387.7 ps after
+the input delay) and the same capture clock. They differ only in the register from which the
+input delay counts: the final stage took ``predecoder.decode_offset_q[125]``, clocked at
+346.6 ps, and sign-off ``tracker.entry_q[21][63]``, clocked at 350.3 ps. Why the two picks
+differ on this database was not traced.

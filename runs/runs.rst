@@ -5,7 +5,8 @@ Every run is at 1.111 ns with the SS Liberty for setup, 5% OCV and 33 ps of
 setup uncertainty, and 4 threads (detailed routing 12). Slack of route3 and
 route4 is the ECO stage's reading of its extracted wires. The cts3 and grt3 rows
 are the flow's stages of the fourth whole run, which a local run gave alike. The eco rows are sign-off's
-figures on the final database, whose placed-cell count is sign-off's own
+figures on the final database (eco7 is the seventh whole run, whose database is bit for bit the fifth's),
+and late7 is sign-off's figures on the late change's ECO database of the same run, whose placed-cell count is sign-off's own
 and lower than the flow's count of the same cells. Slack before the clock
 tree is with ideal
 clocks. Cell area is from the standard-cell Liberty, so areas are estimates
@@ -34,4 +35,6 @@ grt3      global route     -2.1    -2.1       +0.7 (FF)  0           not run   4
 route4    detailed route   +20.1   0          -6.9 (FF)  0           0         48110  54.2%                        signoff_whole
 eco4      ECO, signoff     +28.0   0          +4.3 (FF)  n/a         0         42504  54.4%                        signoff_whole
 eco5      ECO, signoff     +24.5   0          +4.6 (FF)  n/a         0         43148  54.6%                        signoff_whole
+eco7      ECO, signoff     +24.5   0          +4.6 (FF)  n/a         0         43148  54.6%                        signoff_whole
+late7     late, signoff    +3.7    0          +4.1 (FF)  n/a         0         43352  54.6%                        late_eco
 ========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============
