@@ -208,7 +208,36 @@ net, because a route of the changed nets alone stopped on a pin of an untouched 
 ``[frozen]`` table against the signed-off final database. It keeps the outline, the pins, the pin
 order, the placement of every signed-off cell (macros included) and the clock tree. Its only
 exceptions are the 18 new flops (``event_context_drop*`` and ``registers.drop_*``), which are new
-sinks of the tree's leaf nets, and the table says so as its reason. Its goal ``eco_changed_pct`` bounds the cells added, removed,
-resized and moved at 2% of the placed cells of the signed-off database. ``make signoff`` runs it
-after the frozen design's sign-off, then the own checks of both designs and both sets of
-hand-off views.
+sinks of the tree's leaf nets, and the table says so as its reason. Its goal ``eco_changed_pct``
+bounds the cells added, removed, resized and moved at 2% of the placed cells of the signed-off
+database. ``make signoff`` runs it after the frozen design's sign-off, with the own checks of both
+designs (``make eco-own-checks`` for this one) and both sets of hand-off views beside the two runs.
+
+
+Results of the ECO
+------------------
+
+From the seventh whole run (runs/signoff_whole.rst), a ``make signoff`` from a clean checkout at
+commit ``3a3e271``; the steps and trials are in runs/late_eco.rst.
+
+===========================  ====================================================================
+Item                         Result
+===========================  ====================================================================
+sign-off                     ``SIGNOFF PASS ipf_eco: 29 passed``; the release run on the same
+                             build ``SIGNOFF PASS ipf_eco: 31 passed``, each of its three faults
+                             caught (the four-state check with an open gate, the scan check with
+                             crossed and cut chains and with a plain flip-flop)
+change                       204 cells added (188 of the change, 18 of them scan flops, and 16
+                             hold buffers), none removed, resized or moved: 0.47% of the
+                             signed-off database's 43,148 placed cells
+frozen                       outline, pins, pin order, placement and clock tree unchanged, the
+                             18 flops being the tree's only new sinks
+timing                       setup +3.7 ps at SS (``btb_ready`` to the output register's gate),
+                             hold +4.1 ps at FF, both modes
+scan                         0 shift errors over eight chains; chain 6 has 935 flops
+own checks                   XCHECK PASS in 1,274 cycles with 22 of 22 gates shut after five
+                             drops, idle power 6.81%, SLVT 7.74%, utilization 54.64%, port
+                             register skew 37.4 ps, insertion 321.8, 239.4 and 194.2 ps
+hand-off views               every view written into ``build/handoff/ipf_eco/``
+                             (doc/integration.rst, section "Late change")
+===========================  ====================================================================

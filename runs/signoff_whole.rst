@@ -290,3 +290,103 @@ The project's own checks in the same run all passed: XCHECK PASS in 907
 cycles, 0 scan shift errors, idle power 6.82%, SLVT 7.62%, utilization
 54.58%, worst port register 37.6 ps from the mean, and mean insertion delay
 321.5, 239.2 and 194.0 ps at SS, TT and FF.
+
+Sixth run (build of commit 49a27c0): the release build of the frozen design
+---------------------------------------------------------------------------
+
+``make gds`` ran in a fresh clone at commit 49a27c0, with an empty build folder
+and the same thread counts. Its final database came out bit for bit the file of
+the fifth run (sha256 ``2999362350122701``), so its figures are the fifth run's.
+``signoff run signoff/ipf.toml -j 8 --release`` then ran on it, with the
+configuration of commit 3e33357 (the same limits and checks; the later commits
+add the late change's files beside it).
+
+Verdict: ``SIGNOFF PASS ipf: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels``. ``faults`` ran the six own checks on their bad inputs (the
+four-state check with the reset and the gate faults, the scan check with crossed
+and cut chains and with a plain flip-flop, idle power with every gate open and
+clock insertion with a delayed root) and each failed as it must (6 of 6, 1,083 s),
+and ``record`` matched all 22 figures of runs/signoff.csv.
+
+The ``make signoff SIGNOFF_ARGS=--record`` run of both designs that followed, at
+commit f5d706a, was cut off in its sign-off step when the machine stopped, and
+its logs were lost with the build folder. The seventh run below repeats it from
+a clean checkout.
+
+Seventh run (build of commit 3a3e271): both designs, the release build
+----------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at commit 3a3e271
+on a new machine, with an empty build folder, beside the locked limits. It built
+the frozen design to GDS (1 hour 55 minutes), then the late change's ECO on its
+final database (``make late-eco``, 1 hour 18 minutes, slowed by the release run
+below), then ran ``signoff run`` on each, the own checks of each and the
+hand-off views of each. ``signoff run signoff/ipf.toml --release`` ran beside
+the late change's ECO, on the same build, once its final database was written,
+and ``signoff run signoff/ipf_eco.toml --release`` once the recorded run had
+written the late change's rows into runs/signoff.csv, which were then committed
+as they stood.
+
+The frozen design's final database came out bit for bit that of the fifth and
+sixth runs (sha256 ``2999362350122701``), and the late change's ECO repeated
+the ECO of record of runs/late_eco.rst step for step: 188 cells and 16 hold
+buffers, the same moves, the same splice, 0 router markers in the seventh pass,
+and the same layout picture.
+
+=========================================  =========================  =========================
+figure (sign-off's)                        frozen design              late change
+=========================================  =========================  =========================
+verdict of ``make signoff``                ``SIGNOFF PASS ipf``: 28   ``SIGNOFF PASS ipf_eco``:
+                                           passed; N/A frozen,        29 passed; N/A antenna,
+                                           antenna, rebuilt, levels,  rebuilt, levels, faults,
+                                           faults, record             record
+verdict of the release run                 ``SIGNOFF PASS ipf``: 30   ``SIGNOFF PASS ipf_eco``:
+                                           passed; N/A frozen,        31 passed; N/A antenna,
+                                           antenna, rebuilt, levels   rebuilt, levels
+faults in the release run                  6 of 6 caught, 1,623 s     3 of 3 caught, 392 s
+record in the release run                  22 of 22 figures matched   23 of 23 figures matched
+setup at SS                                +24.5 ps                   +3.7 ps (``btb_ready`` to
+                                                                      ``_61751_/ENA``)
+hold at FF, TT, SS (both modes)            +4.6, +12.6, +11.2 ps      +4.1, +12.2, +11.2 ps
+placed cells (sign-off's count)            43,148                     43,352
+cells added, removed, resized, moved       n/a                        204, 0, 0, 0
+``eco_changed_pct``                        n/a                        0.47% (at most 2%)
+``[frozen]`` outline, pins, pin order,     n/a                        0 changes each; clock
+placement, clock tree                                                 tree: the 18 new flops
+                                                                      under ``except``
+nets whose wires changed                   n/a                        21,318 (every wire was
+                                                                      taken up and routed again)
+utilization                                54.58%                     54.64%
+synthesized cells                          35,980                     35,853 (patched RTL)
+clock pin slew at TT                       36.1 ps                    34.7 ps
+worst port register skew at SS             37.6 ps                    37.4 ps
+mean clock arrival at SS, TT, FF           321.5, 239.2, 194.0 ps     321.8, 239.4, 194.2 ps
+power on the workload                      130.3 mW                   130.4 mW
+IR drop (VSS)                              2.52%                      2.52%
+wire length                                381,320 um                 383,100 um
+=========================================  =========================  =========================
+
+The own checks in the same run passed on both:
+
+=====================  ==================================  ==================================
+check                  frozen design                       late change
+=====================  ==================================  ==================================
+xcheck                 XCHECK PASS in 907 cycles, 22 of    XCHECK PASS in 1,274 cycles, 22 of
+                       22 unit gates shut through 300      22 shut through 300 idle cycles
+                       idle cycles                         after reset and again after five
+                                                           drops, count 5 before and after
+scan-check             0 errors, chains of 917 and 918     0 errors, chain 6 of 935 flops,
+                       flops                               the others 917 and 918
+idle-power             6.82%                               6.81%
+vt-check               7.62% of logic cells SLVT           7.74%
+utilization-check      54.58%                              54.64%
+port-skew              37.6 ps                             37.4 ps
+clock-insertion        321.5, 239.2, 194.0 ps              321.8, 239.4, 194.2 ps
+=====================  ==================================  ==================================
+
+Sign-off's setup slack of the late change, +3.7 ps, is 3.7 ps below the flow's
+own reading of the same path (+7.4 ps in the final stage). The path is the
+one that the specification names: ``btb_ready`` through the frozen enable logic
+and the ECO's AND gate to the clock gate of the 256 ``btb_record`` flops. Hold at
+FF lost 0.5 ps on the same scan hop as the frozen design (``miss_in.hold_q[38]``
+to ``[37]/SI``), since every wire was routed again.

@@ -6,56 +6,75 @@ misses, and on a hit replays the lines that followed it last time as prefetch re
 line comes back as a fill, is predecoded, and leaves as a BTB prefill record in miss-log order. It is a flat ASAP7
 block of 22 SRAMs at 900 MHz, with 35,980 synthesized cells at `TRACKER_DEPTH` 48 (the top of its range) and
 43,148 placed cells on the final database. The plan's estimate of about 50,000 cells was corrected from the first
-synthesis. The block is signed off: `signoff run signoff/ipf.toml` reads `SIGNOFF PASS` on the database that the
-committed flow builds from a clean checkout.
+synthesis.
 
-![Routed Voltri-IPF, signed-off final database: log banks (blue) flush east with gaps between stacked banks, index pair (orange) north, reorder buffer (green) centre west, cells shaded by density, pins in red](runs/layout_final.png)
+The block is signed off in two forms, each built by the committed flow from a clean checkout:
+
+- the frozen design, `signoff run signoff/ipf.toml`: the RTL of freeze on its routed database;
+- the late change, `signoff run signoff/ipf_eco.toml`: a context filter at record release, counted in
+  `STATUS[31:16]`, put into the frozen design's signed-off database as an ECO of 204 cells
+  (eco/README.rst), with the outline, pins, pin order, macros and every signed-off cell where they were.
+
+**Release 1.0** is the build of commit `3a3e271`: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+read `SIGNOFF PASS` for `ipf` and for `ipf_eco`, with every own check passing on both and the views of both
+written, and `signoff run --release` passed for both on the same build (runs/signoff_whole.rst, seventh run).
+Later commits add the record of that run and documents, and group existing steps under make targets
+(`make handoff` for both designs, `make eco-own-checks`); none changes a build step.
+
+![Routed Voltri-IPF, signed-off final database of the frozen design: log banks (blue) flush east with gaps between stacked banks, index pair (orange) north, reorder buffer (green) centre west, cells shaded by density, pins in red](runs/layout_final.png)
+![The same with the late change, signed-off ECO database: the ECO's 188 cells in magenta north-west of the reorder macros](runs/layout_eco.png)
+
+The frozen design (first picture) and the late change (second), both from the seventh whole run.
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the protocol models
-in doc/protocol_model.rst, and doc/design_review.rst keeps the review of the plan.
+in doc/protocol_model.rst, and doc/design_review.rst keeps the review of the plan. The late change's documents are
+the same files with eco/late_change.patch applied (`make eco-source`). What chip integration needs is in
+doc/integration.rst.
 
 ## Targets and results
 
-Figures come from the runs named (runs/runs.rst), on the RTL of commit `95abb4d`, which is the RTL at freeze.
-Sign-off figures come from the fourth and fifth whole `make signoff SIGNOFF_ARGS=--record` runs (runs/signoff_whole.rst).
-The fourth ran in a clean checkout beside the locked limits, with the flow of commit `3c4d178`. The fifth went on in
-a copy of that checkout with commit `d695a74`, which changed only the ECO stage, and redid the ECO stage and all after
-it on the same routed database. Both read `SIGNOFF PASS ipf`, 28 checks passed, `lock` and the `die_area_um2` goal
-among them, with signoff/pending empty. The table gives the fifth run, whose database is the signed-off one
-(runs/signoff.csv). Paths through the SRAMs, power and every area rest on the abstract SRAM models, so those figures
-are estimates.
+Figures come from the seventh whole run (runs/signoff_whole.rst): one `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit `3a3e271`, beside the locked limits, and the two release runs on the same build. The frozen
+design's final database is bit for bit that of the fifth and sixth runs (sha256 `2999362350122701`). The RTL of the
+frozen design is that of freeze (`95abb4d`); the late change's is the same with eco/late_change.patch. runs/signoff.csv
+holds both records. Paths through the SRAMs, power, IR drop and every area rest on the abstract SRAM models, so those
+figures are estimates.
 
-| target | limit | measured | run |
+| target | limit | frozen design (`ipf`) | late change (`ipf_eco`) | check |
+|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | PASS, 28 checks; release run PASS, 30 checks, faults 6 of 6 caught | PASS, 29 checks; release run PASS, 31 checks, faults 3 of 3 caught | `make signoff`, `signoff run --release` |
+| core clock, setup | 1.111 ns at SS, 5% OCV, 33 ps uncertainty | +24.5 ps (a synthesized gate's enable) | +3.7 ps (`btb_ready` to the output register's gate) | signoff slack |
+| hold at SS, TT and FF, both modes | no negative slack | +11.2, +12.6, +4.6 ps | +11.2, +12.2, +4.1 ps | signoff slack |
+| ECO size | under 2% of instances changed | n/a | 0.47%: 204 added, 0 removed, resized or moved | signoff goals (`eco_changed_pct`), frozen |
+| outline, pins, pin order, macros and cells kept | no change | n/a | 0 changes; the clock tree's only new sinks are the 18 flops | signoff frozen |
+| replay throughput at 28-cycle fill latency | at least 0.9 lines a cycle | 0.999 | 0.999 | bench `+test=workload` |
+| fill to BTB record, nothing outstanding | at most 8 cycles | 6 | 6 | bench `+test=latency` |
+| miss to first prefetch on an index hit | at most 9 cycles | 7 (three other streams replaying) | 7 | bench `+test=latency` |
+| synthesized cells | at most 72,000 (1.5 x 48,000 planned) | 35,980 at `TRACKER_DEPTH` 48; 43,148 placed | 35,853 (patched RTL); 43,352 placed | signoff size |
+| die area (outline of RTL freeze) | at most 41,225 um2 | 41,225 um2 (233.82 x 176.31 um) | the same | signoff placement, goals |
+| utilization | 53% at the start | 52.1% at floorplan, 54.58% final | 54.64% | signoff placement, `make utilization-check` |
+| SLVT share | at most 32% of cells | 7.62% of logic cells | 7.74% | `make vt-check` |
+| port register skew | 5% of the period (55.6 ps) from the mean | 37.6 ps at SS | 37.4 ps at SS | signoff clocks, `make port-skew` |
+| clock insertion delay (planned) | mean at most 340, 255 and 210 ps at SS, TT and FF | 321.5, 239.2 and 194.0 ps | 321.8, 239.4 and 194.2 ps | signoff clocks, `make clock-insertion` |
+| clock pin slew at TT | at most 60 ps (ASAP7) | 36.1 ps | 34.7 ps | signoff clocks |
+| scan shift through all eight chains | every bit out right | 0 errors, chains of 917 and 918 flops | 0 errors, chain 6 of 935 flops | `make scan-check` on the final netlist |
+| four-state reset and idle check | no control output unknown, every unit gate shut while idle | XCHECK PASS in 907 cycles, 22 of 22 gates shut | XCHECK PASS in 1,274 cycles, 22 of 22 shut after reset and after five drops | `make xcheck`, `make eco-xcheck` |
+| static IR drop | at most 3% per rail | 2.52% (VSS), 2.22% (VDD), with 2 mW and 3.5 mW a macro | 2.52% (VSS), 2.22% (VDD) | signoff ir |
+| idle power against full load | at most 15% of standard-cell power | 6.82% (final netlist, typical corner, extracted wires) | 6.81% | `make idle-power` |
+| routing | no marker | 0 markers, no open or short | 0 | signoff routing |
+| LVS | clean | PASS | PASS | signoff lvs |
+| DRC | clean | PASS (the flow's KLayout deck) | PASS | signoff drc |
+| equivalence, RTL match, gate simulation, structure, crossings | pass | PASS | PASS (against the patched RTL resynthesized) | signoff |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 100%, 95.0% | 100%, 100%; 100%, 100% | signoff |
+| power on the workload | for the record | 130.3 mW, 114.2 mW of it the SRAMs' assumed power, 5.7 mW the clock (estimate) | 130.4 mW (estimate) | signoff power |
+| hand-off views | every view written and read back | PASS, build/handoff/ipf | PASS, build/handoff/ipf_eco | `make handoff` |
+
+Closure aims of the project, not limits:
+
+| aim | frozen design | late change | run |
 |---|---|---|---|
-| core clock, setup | 1.111 ns at SS, 5% OCV, 33 ps uncertainty | +24.5 ps (a synthesized gate's enable) | signoff, run 5 |
-| hold at SS, TT and FF, both modes | no negative slack | +4.6 ps at FF, +12.6 ps at TT, +11.2 ps at SS | signoff, run 5 |
-| replay throughput at 28-cycle fill latency | at least 0.9 lines a cycle | 0.999 | bench `+test=workload`, run 5 |
-| fill to BTB record, nothing outstanding | at most 8 cycles | 6 | bench `+test=latency`, run 5 |
-| miss to first prefetch on an index hit | at most 9 cycles | 7 (three other streams replaying) | bench `+test=latency`, run 5 |
-| synthesized cells | at most 72,000 (1.5 x 48,000 planned) | 35,980 at `TRACKER_DEPTH` 48; 43,148 placed | signoff size, run 5 |
-| die area (outline of RTL freeze) | at most 41,225 um2 | 41,225 um2 (233.82 x 176.31 um) | signoff goals, run 5 |
-| utilization | 53% at the start | 52.1% at floorplan, 54.58% on the final database | signoff placement and `make utilization-check`, run 5 |
-| SLVT share | at most 32% of cells | 7.62% of logic cells on the final database | `make vt-check`, run 5 |
-| port register skew | 5% of the period (55.6 ps) from the mean | 37.6 ps at SS, 30.3 ps at TT, 27.1 ps at FF; 37.6 ps by `make port-skew` | signoff, run 5 |
-| clock insertion delay (planned) | mean at most 340, 255 and 210 ps at SS, TT and FF | 321.5, 239.2 and 194.0 ps (was 367, 270 and 217 with the second tree); the same by `make clock-insertion` | signoff, run 5 |
-| clock pin slew at TT | at most 60 ps (ASAP7) | 36.1 ps | signoff, run 5 |
-| scan shift through all eight chains | every bit out right | 0 errors, chains of 917 and 918 flops, on the final netlist | `make scan-check`, run 5 |
-| four-state reset and idle check | no control output unknown, every unit gate shut while idle | XCHECK PASS in 907 cycles, 22 of 22 unit gates shut through 300 idle cycles | `make xcheck`, run 5 |
-| static IR drop | at most 3% per rail | 2.52% (VSS), 2.22% (VDD), with 2 mW and 3.5 mW a macro | signoff, run 5 |
-| idle power against full load | at most 15% of standard-cell power | 6.82% (final netlist, typical corner, extracted wires) | `make idle-power`, run 5 |
-| routing | no marker | 0 markers, no open or short | signoff, run 5 |
-| LVS | clean | PASS | signoff, run 5 |
-| DRC | clean | PASS (the flow's KLayout deck) | signoff, run 5 |
-| equivalence, RTL match, gate simulation, structure, crossings | pass | PASS | signoff, run 5 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 100%, 95.0% | signoff, run 5 |
-| power on the workload | for the record | 130.3 mW, 114.2 mW of it the SRAMs' assumed power, 5.7 mW the clock (estimate) | signoff, run 5 |
-
-Closure aims of the project, not limits, kept for the late change that will go in as an ECO on this database:
-
-| aim | measured | run |
-|---|---|---|
-| hold at FF, both modes, at least +5 ps | +4.6 ps, not met: the ECO repairs hold on the routed wires and then routes every wire again, which takes about 5 ps from the worst scan hops (`miss_in.hold_q`); a 10 ps margin in place of 8 added 644 hold cells for 0.3 ps | signoff, runs 4 and 5 |
-| clock pin slew at TT, at most 55 ps | 36.1 ps, met once far registers got a leaf of their own (59.9 ps in run 4) | signoff, run 5 |
+| hold at FF, both modes, at least +5 ps | +4.6 ps, not met: the frozen design's ECO stage repairs hold on the routed wires and then routes every wire again, which takes about 5 ps from the worst scan hops (`miss_in.hold_q`); a 10 ps margin in place of 8 added 644 hold cells for 0.3 ps | +4.1 ps, not met, for the same reason | signoff, run 7 |
+| clock pin slew at TT, at most 55 ps | 36.1 ps, met once far registers got a leaf of their own (59.9 ps in run 4) | 34.7 ps, met | signoff, run 7 |
 
 The outline is fixed at RTL freeze: die 233.82 x 176.31 um (41,225 um2), core 229.50 x 171.99 um (39,472 um2),
 starting utilization 52.1%.
@@ -63,69 +82,75 @@ starting utilization 52.1%.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from
-`signoff run signoff/ipf.toml` signs the design off. It also needs Yosys (with read_slang), OpenROAD, OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the OpenROAD flow scripts' ASAP7 platform at `$FLOW_HOME`, and
-Rumur for `make model` (Debian package `rumur`).
+`signoff run signoff/ipf.toml` signs the frozen design off, and only `SIGNOFF PASS` from
+`signoff run signoff/ipf_eco.toml` the late change. It also needs Yosys (with read_slang), OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3, GNU make, GNU patch, the OpenROAD flow scripts' ASAP7 platform at
+`$FLOW_HOME`, and Rumur for `make model` and `make eco-model` (Debian package `rumur`).
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks in signoff (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the four-state check with its two fault cases |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saving its database under build/ipf/ and rerun only when the content of its inputs changes; `eco` repairs the routed database on its extracted wires and routes it again, and `final` times the extracted final database as sign-off does |
-| `make signoff` | every stage to GDS from the committed files, then the whole `signoff run` and the project's own checks, with a summary in build/signoff/summary.txt; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make handoff` | the views that chip integration needs, from the final database into build/handoff/ipf/: GDS, abstract, Liberty models, netlists, SPEF and stand-alone SDC for each corner, timing and IR drop reports (doc/integration.rst); `make handoff-sdc-fault` and `make handoff-views-fault` show its checks failing on bad views |
-| `make own-checks` | scan shift through every chain, idle power, SLVT share, utilization, port register skew and clock insertion delay on the final database |
-| `make own-checks-faults` | each own check run on its bad input in tests/cases/, which it must fail |
-| `make xcheck` | four-state Icarus run from power-on: no control output unknown after reset, and every unit gate shut while the block is idle |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the frozen design's flow stages, each saving its database under build/ipf/ and rerun only when the content of its inputs changes; `eco` repairs the routed database on its extracted wires and routes it again, and `final` times the extracted final database as sign-off does |
+| `make late-eco` | the late change as an ECO on the frozen design's final database, into build/late/ipf/: the patched RTL synthesized as the reference, the change mapped, inserted by query, placed with every signed-off cell locked, spliced into the scan chains, repaired and routed, then the final stage and the GDS (eco/README.rst) |
+| `make signoff` | both designs from the committed files, then `signoff run` of each, the project's own checks on each and the hand-off views of each, with a summary in build/signoff/summary.txt; `SIGNOFF_ARGS=--record` renews runs/signoff.csv. A release run is apart: `signoff run signoff/ipf.toml --release` and the same with `signoff/ipf_eco.toml` |
+| `make handoff` | the views that chip integration needs, for both designs, into build/handoff/ipf/ and build/handoff/ipf_eco/: GDS, abstract, Liberty models, netlists, SPEF and stand-alone SDC for each corner, timing and IR drop reports (doc/integration.rst); `handoff-frozen` and `handoff-eco` write one each, and `make handoff-sdc-fault` and `make handoff-views-fault` show its checks failing on bad views |
+| `make own-checks`, `make eco-own-checks` | scan shift through every chain (which also fails on a flip-flop without scan), idle power, SLVT share, utilization, port register skew and clock insertion delay, on the frozen design's or the late change's final database |
+| `make own-checks-faults` | each own check run on its bad input in tests/cases/, which it must fail; the sign-off configurations list the same as `[[fault]]`s for release runs |
+| `make xcheck`, `make eco-xcheck` | four-state Icarus run from power-on: no control output unknown after reset, and every unit gate shut while the block is idle, on the frozen or the patched RTL |
 | `make model` | the two Murphi models of the tracker and reorder protocol (outside CI) |
-| `make eco-source`, `eco-function`, `eco-xcheck`, `eco-model` | the late change (eco/README.rst): the patch applied to a copy under build/late/src, its function checks in signoff with signoff/ipf_eco.toml, its four-state check and its pipeline model |
+| `make eco-source`, `eco-function`, `eco-model` | the late change's patch applied to a copy under build/late/src, its function checks in signoff with signoff/ipf_eco.toml, and its pipeline model (eco/README.rst) |
 
-`make ci` takes about 10 minutes on 15 cores, and `make signoff` about 2 hours 10 minutes from a clean checkout.
+`make ci` takes about 10 minutes on 15 cores. `make signoff` took 4 hours 11 minutes from a clean checkout in the seventh run: 1 hour 55 minutes to
+the frozen design's GDS, 1 hour 18 minutes for the late change's ECO (beside a release run), and 1 hour for the two
+sign-off runs, the own checks and the views.
 
 ## Status
 
 RTL freeze is declared at commit `95abb4d`. From there on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. The late change is not an RTL change of the frozen design: it is a patch in eco/
+that `make eco-source` applies to a copy.
 
 Closed:
 
-- `SIGNOFF PASS ipf` from `make signoff SIGNOFF_ARGS=--record` in a clean checkout (run 4) and again after the ECO
-  stage's far-register leaves (run 5), with `lock` read in place and signoff/pending empty, and every own check
-  passing (runs/signoff_whole.rst).
-- The whole RTL at full size, with all 22 macros, passes the testbench's eleven runs, 100% line and branch
-  coverage and the mutant bars in signoff, gate simulation of both netlists, and the four-state check.
+- `SIGNOFF PASS ipf` and `SIGNOFF PASS ipf_eco` from one `make signoff SIGNOFF_ARGS=--record` in a clean checkout
+  beside the locked limits, with `lock` read in place, signoff/pending empty, every own check passing on both and
+  every hand-off view written for both (runs/signoff_whole.rst, seventh run), and `signoff run --release` passing
+  for both on the same build.
+- The late change: specified, reviewed (twelve findings, each with its test, in the patched design review), passing
+  its function checks as a patch in eco/, and put into the signed-off database as an ECO of 204 cells (0.47%) that
+  keeps the outline, pins, pin order, macros and every signed-off cell in place, with its 18 flops on scan chain 6
+  (eco/README.rst, runs/late_eco.rst).
+- The whole RTL at full size, with all 22 macros, passes the testbench's eleven runs (twelve with the late change),
+  100% line and branch coverage and the mutant bars in signoff, gate simulation of both netlists, and the four-state
+  check.
 - `TRACKER_DEPTH` is 48, set from the first synthesis count (runs/synth_count.rst).
 - The floorplan of the specification, with 0.96 um between stacked log banks (runs/route_second.rst).
-- The third clock tree (runs/cts_third.rst): a buffer beside the clock pin, the unit gates on a buffer of their
-  own, leaves of their own for far port registers, and every branch centred on the registers' mean. Insertion
-  delay fell from 367 to 322 ps at SS on the extracted database, port register skew from 57.2 to 37.8 ps, and
-  the hold cells after the tree from 2,843 to 2,593. The ECO stage's twin and strong-leaf rules are retired, since
-  the tree builds the port registers' leaves and makes the strong ones. One ECO rule remains: registers more than
-  40 um from their leaf buffer get a leaf of their own, because the tree builder's clusters left six registers 64 um
-  away and their clock edges at 59.9 ps.
-- The flow times its extracted final database as sign-off does, within 0.5 ps at SS and FF
-  (runs/timer_compare.rst): the old report had no wires, and the port budget reference was picked before them.
-- The write-back drain order is caught by a review intake test, and the reorder gate's candidate term by the
-  four-state check's idle phase (runs/mutants_survivors.rst). Sign-off's mutant check still counts the second
-  as a survivor, since only the project's own check can look inside the design.
-- The port-register search, the leaf lookup and the router marker count sit in flow/lib, once each.
+- The third clock tree (runs/cts_third.rst): insertion delay 322 ps at SS, port register skew 37.6 ps, and the
+  clock pin slew aim met once far registers got a leaf of their own.
+- The flow times its extracted final database as sign-off does, within 0.5 ps at SS and FF on the frozen design
+  (runs/timer_compare.rst). On the late change it reads the worst path 3.7 ps better, because it counts
+  `btb_ready`'s budget from another reference flop (runs/late_eco.rst).
+- Hand-off views for both designs (doc/integration.rst): GDS, abstract, Liberty at SS, TT and FF written one corner
+  a session without port drivers, netlists, SPEF, stand-alone SDC for each mode and corner timed alike with the
+  committed one, timing and IR drop reports.
 
 Open:
 
 - Design review finding 10: the index and reorder clocks lead their drivers by 47 to 55 ps at FF, but the log
   bank clocks come 15 ps before to 6 ps after their drivers, because their branch takes about 117 ps at FF from
-  its feed on the west edge (runs/cts_third.rst). Hold cells in run 5: 2,593 after the tree, 2,874 after global
-  route and 4,463 after the ECO stage.
-- The hold aim at FF (+5 ps) is not met (table above); a repair of the few hops after the ECO's reroute is next.
-- Clock power fell only 1% with the shorter tree (5.72 mW on the workload in run 3, 5.63 mW in run 4 and 5.66 mW
-  in run 5); the tree builder's 657 dummy loads are the next place to look.
-- The late change, a context filter at release counted in `STATUS[31:16]`, is specified, reviewed (its twelve
-  findings are in the patched design review) and passes its function checks as a patch in eco/ (eco/README.rst).
-  Its ECO on the signed-off database, the ECO's sign-off and release 1.0 are not done yet. `make handoff` writes
-  the hand-off views of the frozen design (doc/integration.rst), and `make signoff` does not run it yet. The
-  figures in doc/integration.rst are those of run 4's database, which run 5 changed only in its ECO stage.
-- The final stage's timing session loads SS and FF only, and the FF view of the RVT XOR2, XNOR2 and HAxp5 cells
-  loses an arc there, which can read hold up to 6 ps better than sign-off on paths through them.
+  its feed on the west edge (runs/cts_third.rst). Hold cells on the final database: 4,463.
+- The hold aim at FF (+5 ps) is not met: +4.6 ps on the frozen design and +4.1 ps on the late change, both on the
+  scan hop `miss_in.hold_q[38]` to `[37]/SI`, after routing every wire again. A hold repair of the few hops after
+  the reroute is the next step; it was not run, since the frozen database is signed off.
+- Clock power fell only 1% with the shorter tree (5.66 mW on the workload); the tree builder's 657 dummy loads are
+  the next place to look.
+- The flow's final stage loads SS and FF only, and the FF view of the RVT XOR2, XNOR2 and HAxp5 cells loses an
+  arc there (STA-1111), which can read hold up to 6 ps better than sign-off on paths through them. Sign-off times
+  each corner alone and is the figure of record.
+- The abstract and the Liberty models have been read back by OpenROAD only; no chip-level flow has used them.
+- Sign-off's mutant check counts one survivor in the frozen design's control logic (`reorder.candidate_valid`
+  stuck at 1), which the project's four-state check catches (runs/mutants_survivors.rst).
 
 The block is flat, so the flat timing check across a hierarchy does not apply.
