@@ -130,8 +130,7 @@ Closed:
 - The third clock tree (runs/cts_third.rst): insertion delay 322 ps at SS, port register skew 37.6 ps, and the
   clock pin slew aim met once far registers got a leaf of their own.
 - The flow times its extracted final database as sign-off does, within 0.5 ps at SS and FF on the frozen design
-  (runs/timer_compare.rst). On the late change it reads the worst path 3.7 ps better, because it counts
-  `btb_ready`'s budget from another reference flop (runs/late_eco.rst).
+  (runs/timer_compare.rst).
 - Hand-off views for both designs (doc/integration.rst): GDS, abstract, Liberty at SS, TT and FF written one corner
   a session without port drivers, netlists, SPEF, stand-alone SDC for each mode and corner timed alike with the
   committed one, timing and IR drop reports.
@@ -149,6 +148,9 @@ Open:
 - The flow's final stage loads SS and FF only, and the FF view of the RVT XOR2, XNOR2 and HAxp5 cells loses an
   arc there (STA-1111), which can read hold up to 6 ps better than sign-off on paths through them. Sign-off times
   each corner alone and is the figure of record.
+- On the late change the flow's final stage reads the worst setup path 3.7 ps better than sign-off (+7.4 against
+  +3.7 ps): the paths agree cell for cell, but the two count `btb_ready`'s budget from different reference flops,
+  and why their picks differ was not traced (runs/late_eco.rst).
 - The abstract and the Liberty models have been read back by OpenROAD only; no chip-level flow has used them.
 - Sign-off's mutant check counts one survivor in the frozen design's control logic (`reorder.candidate_valid`
   stuck at 1), which the project's four-state check catches (runs/mutants_survivors.rst).
