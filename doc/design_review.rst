@@ -158,7 +158,7 @@ failing case, and the flow now carries the fix.
      - Each routing attempt of the ECO runs in a session of its own. After a stop on DRT-1231
        the nets of the pins it names are taken up too and routed again, and counted. Hold is
        then repaired once more on the new wires, and that change is routed the same way. The
-       late change uses the same routing.
+       late change uses the same routing and the same second hold repair.
      - runs/eco_incremental.rst, with the nets routed again, the router's passes and markers
    * - 19
      - Against release 1.0's database, release 1.1 adds and removes thousands of clock, dummy and

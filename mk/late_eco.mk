@@ -112,17 +112,31 @@ $(LATE)/delta/cells.tcl: $(LATE)/delta/inputs.sha
 # Insert, place, stitch, repair and route the change
 $(LATE)/eco/inputs.sha: $(BUILD)/final/ipf.odb $(LATE)/delta/cells.tcl FORCE
 	$(call stamp,$(BUILD)/final/ipf.odb $(BUILD)/final/ipf.spef $(BUILD)/final/chains.txt $(LATE)/delta/cells.tcl \
-	  $(SDC_FILES) $(FLOW_LIB) flow/ipf/setup.tcl flow/ipf/late_eco.tcl $(ECO_FILES),$(call settings,$(LATE_SETTINGS)))
+	  $(SDC_FILES) $(FLOW_LIB) flow/ipf/setup.tcl flow/ipf/late_eco.tcl flow/ipf/eco_extract.tcl flow/ipf/eco.tcl \
+	  $(ECO_FILES),$(call settings,$(LATE_SETTINGS)))
 
-# The change's nets are routed as the frozen design's ECO routes its own
+# The change's nets are routed as the frozen design's ECO routes its own, and
+# hold is repaired again on their extracted wires by the ECO stage's hold pass,
+# whose changes are routed the same way. With one repair before the route,
+# hold at FF read +2.6 ps on the late change of release 1.1's second build.
 $(LATE)/eco/ipf.odb: $(LATE)/eco/inputs.sha
 	STAGE_INPUT=$(BUILD)/final/ipf.odb START_SPEF=$(BUILD)/final/ipf.spef START_CHAINS=$(BUILD)/final/chains.txt \
 	  DELTA_CELLS=$(LATE)/delta/cells.tcl STAGE_OUTPUT=$(@D)/placed.odb $(TIMED) -o $(@D)/runtime.txt \
 	  $(OPENROAD) flow/ipf/late_eco.tcl 2>&1 | tee $(@D)/eco.log >/dev/null
 	@grep -E "^\[(FLOW|ERROR)" $(@D)/eco.log || true
 	@echo "late eco: $$(cat $(@D)/runtime.txt)"
-	$(TIMED) -o $(@D)/runtime_route.txt $(ECO_ROUTE) --input $(@D)/placed.odb --nets $(@D)/placed_nets.txt --output $@
+	$(TIMED) -o $(@D)/runtime_route.txt $(ECO_ROUTE) --input $(@D)/placed.odb --nets $(@D)/placed_nets.txt \
+	  --output $(@D)/routed.odb
 	@echo "late eco route: $$(cat $(@D)/runtime_route.txt)"
+	STAGE_INPUT=$(@D)/routed.odb STAGE_OUTPUT=$(@D)/routed.spef $(TIMED) -o $(@D)/runtime_extract.txt \
+	  $(OPENROAD) flow/ipf/eco_extract.tcl 2>&1 | tee $(@D)/extract.log >/dev/null
+	@grep -E "^\[(FLOW|ERROR)" $(@D)/extract.log || true
+	STAGE_INPUT=$(@D)/routed.odb STAGE_OUTPUT=$(@D)/hold.odb ECO_SPEF=$(@D)/routed.spef ECO_PASS=hold \
+	  $(TIMED) -o $(@D)/runtime_hold.txt $(OPENROAD) flow/ipf/eco.tcl 2>&1 | tee $(@D)/eco_hold.log >/dev/null
+	@grep -E "^\[(FLOW|ERROR)" $(@D)/eco_hold.log || true
+	@echo "late eco hold: $$(cat $(@D)/runtime_hold.txt)"
+	$(TIMED) -o $(@D)/runtime_hold_route.txt $(ECO_ROUTE) --input $(@D)/hold.odb --nets $(@D)/hold_nets.txt --output $@
+	@echo "late eco hold route: $$(cat $(@D)/runtime_hold_route.txt)"
 
 # Fill, netlist, chains, parasitics and timing as for the frozen design
 $(LATE)/final/inputs.sha: $(LATE)/eco/ipf.odb FORCE

@@ -85,6 +85,8 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_HOP_REACH = 20
 # Hop length (um) that the scan order gives for each ps of hold skew against a hop between two leaves
 export SCAN_SKEW_WEIGHT = 1
+# Hop length (um) that the scan order gives for a hop between two leaves
+export SCAN_LEAF_CHANGE = 10
 # Flops with less setup slack (ps) at SS on their QN keep their scan hop as short as placement allows
 export SCAN_CRITICAL_SLACK = 50
 
@@ -167,8 +169,9 @@ export ECO_HOLD_MARGIN = 8
 # a stop on pins without access (DRT-1231)
 export ECO_ROUTE_THREADS = 8
 export ECO_ROUTE_ATTEMPTS = 4
-# Registers further than this (um) from their leaf buffer get a leaf of their own
-export ECO_LEAF_REACH = 40
+# A leaf whose registers read more clock pin slew (ps, worst corner) on the
+# extracted wires than this is split in two
+export ECO_LEAF_SLEW = 55
 export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call VT_TAG,$(vt)) FILLERxp5_ASAP7_75t_$(call VT_TAG,$(vt)))
 export GDS_ALLOW_EMPTY = fake.*
 

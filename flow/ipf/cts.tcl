@@ -285,8 +285,11 @@ detailed_placement
 # Feed each SRAM branch
 # Groups named in CTS_SRAM_PIN_FEED lie far from the root, and take a feed of
 # their own from a buffer beside the clock pin, with a repeater every
-# CTS_SRAM_FEED_STEP (um) on the way. The others take a buffer beside the
-# root, so that the root sees one pin and not the branch's wire. Delay
+# CTS_SRAM_FEED_STEP (um) on the way. The others take a buffer half way
+# from the root, so that the root sees one pin and half the branch's wire.
+# Beside the root, the feed of the first index bank drove its gate over the
+# whole way on M2 and M3, and the gate's clock pin read 62.7 ps of slew at TT
+# in the third build of release 1.1. Delay
 # buffers make up the rest of their lead. The branches hang on the tree before
 # the registers are balanced, which then allows for their load.
 set arrivals [register_arrivals]
@@ -333,9 +336,9 @@ dict for {net_name entry} $branches {
     $net setSigType CLOCK
     [$feed findITerm Y] connect $net
     $attach connect $net
-    $feed setLocation $root_x $root_y
+    $feed setLocation [expr {round(($root_x + $top_x) / 2.0)}] [expr {round(($root_y + $top_y) / 2.0)}]
     $feed setPlacementStatus PLACED
-    set feed_name "a buffer beside the root"
+    set feed_name "a buffer half way from the root"
     estimate_parasitics -placement
   }
 

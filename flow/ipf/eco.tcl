@@ -30,45 +30,58 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -start_incremental
 
 if {$pass eq "repair"} {
-  # Give far registers a leaf of their own
-  # The tree builder's clusters leave a few registers up to 60 um from their
-  # leaf buffer, and those get the slowest clock edges of the block (59.9 ps at
-  # TT against the limit of 60 in the first whole run of the third tree). The
-  # registers further than ECO_LEAF_REACH (um) from their leaf get a copy of it
-  # among them, fed from the same net, one for each leaf and each group within
-  # the same distance.
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set leaf_reach [expr {$::env(ECO_LEAF_REACH) * $dbu}]
-  set far_groups {}
+  # Split the leaves with slow clock edges on their extracted wires
+  # The leaf wires run on M2 and M3, whose resistance the tree stage's
+  # estimate on M5 leaves out: in the third build of release 1.1 a leaf of 35
+  # registers in 22.5 x 7.8 um read 29 ps of slew at TT in the estimate and
+  # 61.8 ps on its routed wires. A leaf whose worst register clock pin reads
+  # more than ECO_LEAF_SLEW (ps, the worst corner loaded) is cut across the
+  # longer side of its registers' box at the middle register: a copy of its
+  # buffer, fed from the same net, takes the far half, and the buffer moves to
+  # the middle of the half it keeps.
+  set slow_leaves {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set leaf [leaf_buffer $clock_pin]
-    if {$leaf eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    lassign [$leaf getLocation] leaf_x leaf_y
-    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $leaf_reach} continue
-    set placed 0
-    for {set index 0} {$index < [llength $far_groups]} {incr index} {
-      lassign [lindex $far_groups $index] group_leaf group_x group_y members
-      if {$group_leaf eq $leaf && abs($x - $group_x) + abs($y - $group_y) <= $leaf_reach} {
-        lset far_groups $index [list $group_leaf $group_x $group_y [concat $members [list $clock_pin]]]
-        set placed 1
-        break
-      }
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set registers {}
+    set worst 0.0
+    foreach term [$output getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+      lappend registers $term
+      set slew [get_property [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
     }
-    if {!$placed} {
-      lappend far_groups [list $leaf $x $y [list $clock_pin]]
-    }
+    if {$worst <= $::env(ECO_LEAF_SLEW) || [llength $registers] < 2} continue
+    lappend slow_leaves [list $inst $registers $worst]
   }
   set index 0
-  foreach group $far_groups {
-    lassign $group leaf - - members
-    copy_leaf $leaf $members eco_leaf_$index eco_leaf_net_$index
-    flow_note "eco_leaf_$index beside [llength $members] registers of [$leaf getName]"
+  foreach entry $slow_leaves {
+    lassign $entry leaf registers worst
+    lassign [terms_box $registers] left bottom right top
+    set axis [expr {$right - $left >= $top - $bottom ? 1 : 2}]
+    set sorted [lsort -command [list apply {{axis a b} {
+      expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
+    }} $axis] $registers]
+    set half [expr {[llength $sorted] / 2}]
+    set far [lrange $sorted $half end]
+    copy_leaf $leaf $far eco_leaf_$index eco_leaf_net_$index
+    set xs {}
+    set ys {}
+    foreach term [[[$leaf getFirstOutput] getNet] getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $leaf setLocation [expr {round([lindex [spread $xs] 0])}] [expr {round([lindex [spread $ys] 0])}]
+    flow_note [format "eco_leaf_%d takes %d of the %d registers of %s (%.1f ps of clock pin slew)" \
+      $index [llength $far] [llength $registers] [$leaf getName] $worst]
     incr index
   }
+  flow_note "$index leaves split for clock pin slew over $::env(ECO_LEAF_SLEW) ps"
 
   # Repair slew and capacitance, and setup at SS
   repair_design

@@ -113,24 +113,9 @@ flow_note "[llength $chains] chains of [join $lengths {, }] flops traced"
 
 # Find the first stage of the reset synchroniser, which no chain may end on
 set reset_first {}
-set nets [list [[$block findBTerm rst_n] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {![$term isInputSignal]} continue
-    if {[[$inst getMaster] isSequential]} {
-      dict set reset_first [$inst getName] 1
-    } else {
-      lappend nets [[$inst getFirstOutput] getNet]
-    }
-  }
+foreach name [reset_first_stage] {
+  dict set reset_first $name 1
 }
-if {![dict size $reset_first]} {
-  flow_error "no register is fed from rst_n"
-}
-flow_note "reset first stage: [join [dict keys $reset_first] {, }]"
 
 # Gather pin positions, leaves and clock arrivals of the scan flops
 # A leaf is the clock net on the CLK pin, driven by a clock buffer or gate.
@@ -222,6 +207,7 @@ flow_note "[array size leaf_path] leaves clock the [array size arrival] scan flo
 
 set hop_reach $::env(SCAN_HOP_REACH)
 set skew_weight $::env(SCAN_SKEW_WEIGHT)
+set leaf_change $::env(SCAN_LEAF_CHANGE)
 
 # Clock skew of a hop between two leaves, or nothing for a hop within one
 # Returns the capturing flop's arrival less the launching one's, and the same
@@ -251,10 +237,15 @@ proc hop_skew {from to} {
 }
 
 # Cost of a hop: its weighted length from QN to SI, plus the weighted hold skew against it unless its flop is critical
+# A hop between two leaves costs SCAN_LEAF_CHANGE more, so that a chain
+# keeps each leaf's flops together.
 proc hop_cost {from to} {
-  global qx qy sx sy skew_weight hop_weight hop_reach long_weight
+  global qx qy sx sy skew_weight hop_weight hop_reach long_weight leaf_of leaf_change
   set length [expr {abs($qx($from) - $sx($to)) + abs($qy($from) - $sy($to))}]
   set cost [expr {($length > $hop_reach ? $long_weight : $hop_weight($from)) * $length}]
+  if {[info exists leaf_of($from)] && [info exists leaf_of($to)] && $leaf_of($from) ne $leaf_of($to)} {
+    set cost [expr {$cost + $leaf_change}]
+  }
   if {$hop_weight($from) > 1} {
     return $cost
   }
@@ -435,6 +426,69 @@ proc clear_chain_ends {order reset_first} {
   return $order
 }
 
+# Start a chain's order leaf by leaf
+# Nearly every hold buffer on a scan input sat on a hop between two leaves
+# (805 of 807 in the third build of release 1.1), and the placement's order
+# changed leaf 1,913 times where the chains' 618 pairs of chain and leaf need
+# 610. From the chain's input pin the order takes the leaf nearest its
+# centre, with the hold skew against the hop into it costed as in hop_cost,
+# and walks that leaf's flops nearest first before the next leaf.
+proc leaf_grouped_order {order} {
+  global qx qy sx sy leaf_of skew_weight
+  set groups {}
+  foreach name $order {
+    dict lappend groups $leaf_of($name) $name
+  }
+  set centre {}
+  dict for {leaf names} $groups {
+    set xs [lmap name $names {set sx($name)}]
+    set ys [lmap name $names {set sy($name)}]
+    dict set centre $leaf [list [lindex [spread $xs] 0] [lindex [spread $ys] 0]]
+  }
+  set x $qx(<in>)
+  set y $qy(<in>)
+  set last {}
+  set result {}
+  set remaining [dict keys $groups]
+  while {[llength $remaining]} {
+    set best {}
+    set best_cost 0.0
+    foreach leaf $remaining {
+      lassign [dict get $centre $leaf] cx cy
+      set cost [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$last ne ""} {
+        set skew [lindex [hop_skew $last [lindex [dict get $groups $leaf] 0]] 1]
+        if {$skew ne "" && $skew > 0} {
+          set cost [expr {$cost + $skew_weight * $skew}]
+        }
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $leaf
+        set best_cost $cost
+      }
+    }
+    set remaining [lsearch -all -inline -not -exact $remaining $best]
+    set left [dict get $groups $best]
+    while {[llength $left]} {
+      set next {}
+      set next_length 0.0
+      foreach name $left {
+        set length [expr {abs($x - $sx($name)) + abs($y - $sy($name))}]
+        if {$next eq "" || $length < $next_length} {
+          set next $name
+          set next_length $length
+        }
+      }
+      lappend result $next
+      set left [lsearch -all -inline -not -exact $left $next]
+      set x $qx($next)
+      set y $qy($next)
+    }
+    set last [lindex $result end]
+  }
+  return $result
+}
+
 # Order each chain again
 set window 12
 set new_orders {}
@@ -452,7 +506,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set hop_weight(<in>) 1.0
   lassign [pin_xy [dict get $entry tail]] sx(<out>) sy(<out>)
 
-  lassign [improve_order [concat <in> $order <out>] $window] ordered passes
+  lassign [improve_order [concat <in> [leaf_grouped_order $order] <out>] $window] ordered passes
   set ordered [clear_chain_ends [lrange $ordered 1 end-1] $reset_first]
   if {[lsort $ordered] ne [lsort $order]} {
     flow_error "chain $chain: ordering changed its flops"

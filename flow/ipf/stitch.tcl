@@ -19,25 +19,7 @@ if {$flop_count < $chain_count} {
 }
 
 # Find the first stage of the reset synchroniser, which no chain may end on
-set reset_first {}
-set nets [list [[$block findBTerm rst_n] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {![$term isInputSignal]} continue
-    if {[[$inst getMaster] isSequential]} {
-      lappend reset_first [$inst getName]
-    } else {
-      lappend nets [[$inst getFirstOutput] getNet]
-    }
-  }
-}
-if {![llength $reset_first]} {
-  flow_error "no register is fed from rst_n"
-}
-flow_note "reset first stage: [join $reset_first {, }]"
+set reset_first [reset_first_stage]
 
 # Order one band of flops as a snake: east along its lower half, back west along its upper half
 # Columns are a few sites wide and alternate in direction, so each link is short.

@@ -160,3 +160,29 @@ proc rename_cells_like_nets {} {
   }
   flow_note "$renamed cells renamed apart from the nets"
 }
+
+# The first stage of the reset synchroniser, which no scan chain may end on
+# Follows rst_n through combinational cells to the first registers.
+proc reset_first_stage {} {
+  set block [ord::get_db_block]
+  set first {}
+  set nets [list [[$block findBTerm rst_n] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal]} continue
+      if {[[$inst getMaster] isSequential]} {
+        lappend first [$inst getName]
+      } else {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  if {![llength $first]} {
+    flow_error "no register is fed from rst_n"
+  }
+  flow_note "reset first stage: [join $first {, }]"
+  return $first
+}
