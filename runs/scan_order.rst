@@ -168,11 +168,52 @@ flops back. The stage stopped with status 1 before ordering::
 
   [ERROR FLOW] chain 3 breaks after 399 flops: 2 loads on the link
 
+Leaf by leaf, on release 1.1's tree
+-----------------------------------
+
+On the third build of release 1.1 (runs/release11_build.rst), 805 of the 807 hold cells on scan inputs sat on a hop
+between two leaves, counted on the final database by following each ``hold*`` cell to its SI pin and back to its
+launching flop. The order of trial g changes leaf 1,913 times, but the 618 pairs of chain and leaf that the chains
+hold need only 610 changes. The stage now starts each chain leaf by leaf before the same improvement: from the
+chain's input pin it takes the leaf whose flops' centre is nearest, with the hold skew of the hop into it costed
+as above, walks that leaf's flops nearest first, and goes on to the next leaf. ``SCAN_LEAF_CHANGE`` (10 um) is
+added to the cost of every hop between two leaves, so that the improvement keeps the leaves together.
+
+Both orders ran on the fourth build's tree database (``build/b4/ipf/cts/tree.odb``, commit ``1dca7b2`` with the
+changes of ``dcb2e35`` to the tree stage), and the repair stage on each:
+
+=====================================  ===================  ===================
+figure                                 trial g (the stage   leaf by leaf
+                                       until ``dcb2e35``)   (``dcb2e35``)
+=====================================  ===================  ===================
+hop length                             16,981 um            21,345 um
+hops longer than 20 um                 22                   38
+hops between leaves                    1,913                671
+hops with hold skew against them       1,831, 19,485 ps     647, 6,353 ps
+scan inputs under 5 ps of hold         423                  129
+setup at SS after ordering             -68.7 ps             -160.9 ps
+setup at SS after repair               +24.1 ps             +33.0 ps
+hold cells from the repair             1,467                1,195
+cells after repair, cell area          45,414, 5,951 um2    45,151, 5,925 um2
+=====================================  ===================  ===================
+
+From the two ``scan_order.log`` and ``cts_repair.log``::
+
+  [FLOW] after ordering: 7331 hops, 21345 um in all, 2.91 um a hop, 38 longer than 20 um
+  [FLOW] after ordering: hops between leaves 316 later to earlier and 355 earlier to later at FF, 647 with hold skew against them, 6353 ps in all
+  [FLOW] after ordering: 51 scan inputs fail hold, 129 under the 5 ps margin, 814 ps short of it in all
+  [FLOW] after repair at slow: worst setup slack 33.0 ps, worst hold slack 7.3 ps
+
+The longer hops load the functional QN nets: 236 endpoints failed setup at SS after ordering, against 9, and the
+repair mended them all. Chains 4 and 5 grew most (1,681 to 4,133 um and 1,865 to 3,579 um). Only one value of
+``SCAN_LEAF_CHANGE`` was run.
+
 Not covered
 -----------
 
-- The trials ran on release 1.0's tree. The new tree of release 1.1 has not been ordered yet.
-- Nothing went past global route. Detailed routing, the ECO stage, the final database and sign-off have not been
-  run on the ordered chains, so hold on routed and extracted wires is not yet known.
+- Trials a to h ran on release 1.0's tree; the leaf by leaf start ran on release 1.1's.
+- The trials here stop at the repair stage. The builds of release 1.1 carry the order through routing, the ECO
+  stage and sign-off (runs/release11_build.rst), trial g's up to the fourth build and the leaf by leaf start
+  after it; ``make scan-check`` shifts their final netlists.
 - The hold skew is taken at FF on placement estimates. The cost ignores SS and TT, where sign-off checks hold too.
 - The scan shift netlists were written by hand from the databases, outside make.

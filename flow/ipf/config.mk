@@ -170,8 +170,9 @@ export ECO_HOLD_MARGIN = 8
 export ECO_ROUTE_THREADS = 8
 export ECO_ROUTE_ATTEMPTS = 4
 # A leaf whose registers read more clock pin slew (ps, worst corner) on the
-# extracted wires than this is split in two
-export ECO_LEAF_SLEW = 55
+# extracted wires than this is split in two. Leaves whose slew the wire sets
+# read 0.87 to 0.92 of their SS slew at TT, so 60 at SS keeps TT within 55.
+export ECO_LEAF_SLEW = 60
 export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call VT_TAG,$(vt)) FILLERxp5_ASAP7_75t_$(call VT_TAG,$(vt)))
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -163,6 +163,23 @@ proc build_clock_net {net sinks prefix} {
       flow_error "the tree of [$net getName] did not converge in $level levels"
     }
   }
+
+  # A driver far from its loads reaches them through one buffer half way
+  # A unit gate beside the root drove three leaves 130 to 200 um away over 40 fF
+  # of wire, and the leaves' inputs read 330 ps of slew at SS in sign-off of the
+  # fourth build of release 1.1, against the limit of 320. A buffer among the
+  # leaves still read 266 ps at its input in the estimate on M3, since the
+  # whole way then lay before it.
+  set driver [$net getFirstOutput]
+  lassign [terms_box [concat $loads [list $driver]]] left bottom right top
+  if {[llength $loads] > 1 && $right - $left + $top - $bottom > $::env(CTS_BRANCH_SPAN)} {
+    set master [master_for_load $::env(CTS_LEAF_SIZES) [terms_load $loads]]
+    set buffer [drive_group $loads $net $master ${prefix}_reach]
+    lassign [$buffer getLocation] x y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    $buffer setLocation [expr {round(($x + $driver_x) / 2.0)}] [expr {round(($y + $driver_y) / 2.0)}]
+    incr made
+  }
   return $made
 }
 
