@@ -1,9 +1,10 @@
 Release 1.1: first builds of the new flow
 =========================================
 
-These are the first three builds of release 1.1's flow from placement to GDS, each followed by
-``signoff run signoff/ipf.toml`` and the own checks. All three ran stage by stage in one development
-build folder, not as one ``make signoff`` from a clean checkout, so none is a release run.
+These are the builds of release 1.1's flow from placement to GDS, each followed by ``signoff run
+signoff/ipf.toml``. The first four ran stage by stage in development build folders; the fifth is
+the first ``make signoff`` from a clean checkout, stopped once the fourth had shown a miss. The
+release run itself, the sixth, is in runs/release11_signoff.rst.
 Placement is release 1.0's, built again from the same committed scripts (36,002 cells by Yosys's
 count, 7,339 scan flops). Timing, power, IR drop and areas rest on the abstract SRAM models and
 are estimates.
@@ -150,6 +151,79 @@ mW, ratio 4.86%``, ``vt_check: PASS SLVT 7.72%``, ``utilization_check: PASS 53.1
 ps off the mean``, ``clock_tree: FAIL 601 clock buffers, over 600`` and ``clock_tree: FAIL 1998
 hold cells, over 1500``. The four-state check reads the RTL, which is unchanged, and was not run
 again. The late change was not applied to this build.
+
+Fourth build
+------------
+
+The build of ``1dca7b2`` with the changes that ``dcb2e35`` then committed to the tree stage, the
+ECO stage and the late change, but with trial g's scan order: the SRAM branches' feed half way
+from the root, and the ECO's leaf split for clock pin slew over 55 ps at SS on the extracted
+wires in place of the copies for far registers. It ran from placement in its own build folder
+(``make gds BUILD=build/b4/ipf``).
+
+===========================  =========  ==========  ==========  ==========  =========
+stage                        setup SS   hold SS     hold FF     hold cells  cells
+===========================  =========  ==========  ==========  ==========  =========
+tree, after repair           +24.1      +6.3        -5.3        1,467       45,414
+global route, after repair   +6.9       +3.5        -5.1        n/a         45,470
+ECO, extracted routed wires  +49.2      +6.7        -16.1       n/a         n/a
+ECO, after its two passes    +49.1      +16.4       +7.3        n/a         n/a
+===========================  =========  ==========  ==========  ==========  =========
+
+The last row is the final stage's, one corner a session. The ECO split two leaves::
+
+  [FLOW] eco_leaf_0 takes 18 of the 35 registers of clkbuf__61732__leaf_2 (58.6 ps of clock pin slew)
+  [FLOW] eco_leaf_1 takes 18 of the 35 registers of clkbuf__61693__leaf_5 (57.8 ps of clock pin slew)
+
+and added 482 hold cells; its route gave 981 nets new wires in one attempt without DRT-1231
+(416 s), and the hold pass added 13 cells and routed 26 nets. ``signoff run signoff/ipf.toml``::
+
+  SIGNOFF FAIL ipf (not signed off): 26 passed; failed: clocks, electrical; open: record
+  fail slew/func/SS: 1 pins over; worst clkbuf__61759__leaf_0/A 0.3297 ns (at most 0.32)
+  fail pending/*: nothing fails under the pending row ipf:clocks: remove the row
+
+No register clock pin was over 60 ps at TT any more, so the pending row failed. The electrical
+miss is a unit gate beside the root, ``_61759_``, that drives three leaves 130 to 200 um away
+over 40 fF of wire: the leaves' inputs read 330 ps at SS (288 ps in the flow's extraction of the
+third build, which passed). The tree now puts one buffer half way between such a driver and its
+loads (``26e6fce``). Sign-off read setup +49.1 ps and hold +7.3 ps at FF. The late change was not
+applied to this build, and the build folder was later partly overwritten.
+
+The ratio of TT to SS slew on the wire-bound leaves of the third build (61.8 against 67.7 ps,
+56.7 against 62.0, 49.9 against 57.3, 46.6 against 52.3: 0.87 to 0.92) set the split's bar at
+60 ps at SS in ``26e6fce``, which keeps TT within the aim of 55 ps.
+
+Fifth build
+-----------
+
+The first ``make signoff SIGNOFF_ARGS=--record`` of release 1.1, from a clean clone of
+``dcb2e35`` (the fourth build's changes and the leaf by leaf scan order of runs/scan_order.rst),
+stopped by hand in the late change's route once the fourth build had shown the electrical miss.
+Its frozen design reached GDS:
+
+===========================  =========  ==========  ==========  ==========  =========
+stage                        setup SS   hold SS     hold FF     hold cells  cells
+===========================  =========  ==========  ==========  ==========  =========
+tree, after repair           +33.0      +7.3        -4.7        1,195       45,151
+global route, after repair   -2.7       +17.5       -2.7        n/a         45,178
+ECO, extracted routed wires  +38.9      -8.9        -19.4       n/a         n/a
+ECO, after its two passes    +39.0      +21.7       +7.9        1,491       n/a
+===========================  =========  ==========  ==========  ==========  =========
+
+The ECO split three leaves at 58.2 to 59.3 ps and added 257 hold cells (27 endpoints failing);
+its route gave 531 nets new wires (434 s) and the hold pass added 12 cells on 24 nets.
+``scripts/clock_tree.py`` on the ECO database::
+
+  clock_tree: PASS 593 clock buffers, 0 dummy loads, 1491 hold cells
+
+``signoff run signoff/ipf.toml`` on its final database, beside the locked limits::
+
+  SIGNOFF FAIL ipf (not signed off): 27 passed; failed: clocks; open: record
+  fail pending/*: nothing fails under the pending row ipf:clocks: remove the row
+
+Clock pin slew at TT was 44.5 ps at worst, setup +39.0 ps at SS, hold +7.9 ps at FF, cell area
+5,764.4 um2, power 127.31 mW; electrical passed. ``record`` is open on the row for release 1.0's
+figures. The pending list was emptied for the next whole run (``67ee81b``).
 
 Release 1.0 against release 1.1
 -------------------------------

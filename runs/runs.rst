@@ -8,7 +8,7 @@ are the flow's stages of the fourth whole run, which a local run gave alike. The
 figures on the final database (eco7 is the seventh whole run, whose database is bit for bit the fifth's),
 and late7 is sign-off's figures on the late change's ECO database of the same run, whose placed-cell count is sign-off's own
 and lower than the flow's count of the same cells. Rows ending in 11 are release 1.1's: cts11 is the tree stage of its
-trials, and the rows ending in 11a and 11b its first and second builds, whose route rows give the ECO stage's reading
+trials, and the rows ending in 11a to 11e its first to fifth builds, 11r its release run, whose route rows give the ECO stage's reading
 of the extracted routed wires and whose eco rows give sign-off's figures. Slack before the clock
 tree is with ideal
 clocks. Cell area is from the standard-cell Liberty, so areas are estimates
@@ -48,4 +48,16 @@ cts11b    clock tree       +23.6   0          -3.8 (FF)  not run     not run   4
 grt11b    global route     +0.7    0          -7.9 (FF)  0           not run   45454  53.0%                        release11_build
 route11b  detailed route   +30.2   0          -28.7 FF   0           0         45454  53.0%                        release11_build
 eco11b    ECO, signoff     +30.2   0          +8.0 (FF)  n/a         0         39441  53.2%                        release11_build
+cts11c    clock tree       +24.2   0          -3.9 (FF)  not run     not run   n/a    n/a                          release11_build
+grt11c    global route     -5.4    n/a        -8.4 (FF)  0           not run   45484  n/a                          release11_build
+route11c  detailed route   +39.5   0          -6.1 FF    0           0         45484  n/a                          release11_build
+eco11c    ECO, signoff     +38.8   0          +5.8 (FF)  n/a         0         39400  53.2%                        release11_build
+cts11d    clock tree       +24.1   0          -5.3 (FF)  not run     not run   45414  53.0%                        release11_build
+grt11d    global route     +6.9    0          -5.1 (FF)  0           not run   45470  53.0%                        release11_build
+route11d  detailed route   +49.2   0          -16.1 FF   0           0         45470  53.0%                        release11_build
+eco11d    ECO, signoff     +49.1   0          +7.3 (FF)  n/a         0         39407  53.2%                        release11_build
+cts11e    clock tree       +33.0   0          -4.7 (FF)  not run     not run   45151  53.0%                        release11_build
+grt11e    global route     -2.7    n/a        -2.7 (FF)  0           not run   45178  53.0%                        release11_build
+route11e  detailed route   +38.9   0          -19.4 FF   0           0         45178  53.0%                        release11_build
+eco11e    ECO, signoff     +39.0   0          +7.9 (FF)  n/a         0         38890  53.0%                        release11_build
 ========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============

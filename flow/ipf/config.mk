@@ -87,6 +87,8 @@ export SCAN_HOP_REACH = 20
 export SCAN_SKEW_WEIGHT = 1
 # Hop length (um) that the scan order gives for a hop between two leaves
 export SCAN_LEAF_CHANGE = 10
+# Chain ends are port registers: only flops clocked within this (ps) of the mean at SS may end a chain
+export SCAN_END_SKEW = 25
 # Flops with less setup slack (ps) at SS on their QN keep their scan hop as short as placement allows
 export SCAN_CRITICAL_SLACK = 50
 

@@ -205,6 +205,22 @@ foreach chain $chains {
 flow_note "[array size leaf_path] leaves clock the [array size arrival] scan flops,\
   $critical of them with under $::env(SCAN_CRITICAL_SLACK) ps of setup slack on QN"
 
+# Flops that may not end a chain
+# A chain's first flop takes scan_in and its last drives scan_out, so both are
+# port registers, whose clock must lie within the port skew limit of the mean.
+# The first stage of the reset synchroniser may not end a chain either. In
+# the sixth build of release 1.1 a chain ended on a log bank driver behind its
+# later leaf's delay buffers, 64.6 ps after the mean at SS in sign-off.
+set mean_slow [lindex [spread [lmap {name times} $arrivals {dict get $times slow}]] 0]
+set unfit_ends $reset_first
+foreach name [array names arrival] {
+  if {abs([dict get $arrivals $name slow] - $mean_slow) > $::env(SCAN_END_SKEW)} {
+    dict set unfit_ends $name 1
+  }
+}
+flow_note [format "%d scan flops clocked more than %s ps from the mean of %.1f ps at SS may not end a chain" \
+  [expr {[dict size $unfit_ends] - [dict size $reset_first]}] $::env(SCAN_END_SKEW) $mean_slow]
+
 set hop_reach $::env(SCAN_HOP_REACH)
 set skew_weight $::env(SCAN_SKEW_WEIGHT)
 set leaf_change $::env(SCAN_LEAF_CHANGE)
@@ -412,13 +428,13 @@ proc improve_order {order window} {
   list $order $passes
 }
 
-# Keep both chain ends off the reset first stage
+# Keep both chain ends off the flops that may not end a chain
 # An end on such a flop swaps with the nearest flop inside the chain that is not one.
-proc clear_chain_ends {order reset_first} {
+proc clear_chain_ends {order unfit} {
   foreach end {0 end} step {1 -1} {
-    if {![dict exists $reset_first [lindex $order $end]]} continue
+    if {![dict exists $unfit [lindex $order $end]]} continue
     set at [expr {$end eq "end" ? [llength $order] - 1 : 0}]
-    for {set other [expr {$at + $step}]} {[dict exists $reset_first [lindex $order $other]]} {incr other $step} {}
+    for {set other [expr {$at + $step}]} {[dict exists $unfit [lindex $order $other]]} {incr other $step} {}
     set flop [lindex $order $at]
     lset order $at [lindex $order $other]
     lset order $other $flop
@@ -507,7 +523,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lassign [pin_xy [dict get $entry tail]] sx(<out>) sy(<out>)
 
   lassign [improve_order [concat <in> [leaf_grouped_order $order] <out>] $window] ordered passes
-  set ordered [clear_chain_ends [lrange $ordered 1 end-1] $reset_first]
+  set ordered [clear_chain_ends [lrange $ordered 1 end-1] $unfit_ends]
   if {[lsort $ordered] ne [lsort $order]} {
     flow_error "chain $chain: ordering changed its flops"
   }
