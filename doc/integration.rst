@@ -14,6 +14,12 @@ size, the worst slack of each mode and corner, the insertion delay without a dri
 The abstract and the models have been read back by OpenROAD only, and no chip-level flow has used
 them yet.
 
+Release 1.1 replaces release 1.0's views with its own, written by ``make signoff`` in release 1.1's
+whole run (build of commit 1cb48c9, "Release 1.1: whole sign-off from a clean checkout"): sign-off read
+``SIGNOFF PASS`` on both designs, also as release runs, with setup +35.2 ps at SS and hold +8.0 ps at FF on
+the frozen design. The pin and strap tables below are written from its final database and come out as they
+were for release 1.0. The other figures of this guide have not been renewed yet and are release 1.0's:
+
 The figures in this guide come from ``scripts/handoff.py``, the script of ``make handoff``, run by
 ``make signoff`` in the seventh whole sign-off run (build of commit 3a3e271), described in "Whole
 sign-off from a clean checkout", section "Seventh run". The frozen design's final database there
@@ -71,7 +77,7 @@ straps on M7 that run the full height of the core:
 
 .. begin generated supplies
 
-.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 299936235012); run it again rather than edit.
+.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 c067f4464866); run it again rather than edit.
 
 ===  =====  ======  ============  ===========  ==========  ==========  ================
 Net  Layer  Straps  First x (um)  Last x (um)  Pitch (um)  Width (um)  y (um)
@@ -270,7 +276,7 @@ coordinate up. Positions are pin centres from the block's lower left corner.
 
 .. begin generated pins
 
-.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 299936235012); run it again rather than edit.
+.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 c067f4464866); run it again rather than edit.
 
 =================  =========  =====  =====  =======  =======
 Pin                Direction  Edge   Layer  x (um)   y (um)

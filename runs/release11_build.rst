@@ -225,8 +225,45 @@ Clock pin slew at TT was 44.5 ps at worst, setup +39.0 ps at SS, hold +7.9 ps at
 5,764.4 um2, power 127.31 mW; electrical passed. ``record`` is open on the row for release 1.0's
 figures. The pending list was emptied for the next whole run (``67ee81b``).
 
-Release 1.0 against release 1.1
--------------------------------
+Sixth build
+-----------
+
+The second ``make signoff SIGNOFF_ARGS=--record``, from a clean clone of ``26e6fce`` (a buffer
+half way between a clock driver and loads more than 120 um away, and the ECO's split bar at 60 ps
+at SS), with ``67ee81b``, which only empties signoff/pending, pulled in before any stage had used
+it. It was stopped after the frozen design's sign-off.
+
+===========================  =========  ==========  ==========  ==========  =========
+stage                        setup SS   hold SS     hold FF     hold cells  cells
+===========================  =========  ==========  ==========  ==========  =========
+tree, after repair           +44.6      +16.7       +1.2        1,236       45,206
+global route, after repair   +13.6      +12.9       +0.2        n/a         45,233
+ECO, extracted routed wires  +30.1      +5.7        -7.1        n/a         n/a
+ECO, after its two passes    +29.3      +16.3       +8.0        1,476       n/a
+===========================  =========  ==========  ==========  ==========  =========
+
+The tree stage made 599 clock buffers (two of them half way buffers, for the gate ``_61759_`` and
+the log gate) and the ECO split one leaf (64.0 ps at SS): ``clock_tree: PASS 600 clock buffers, 0
+dummy loads, 1476 hold cells``. The SRAM clocks led their drivers by 62.7 to 74.3 ps at FF after
+the tree stage's repair. The late change was applied: its repair added 206 cells (188 of them the
+change), its route gave 368 nets new wires, and its second hold pass found hold at FF at +2.1 ps on
+the extracted wires and added 6 cells on 12 nets. ``signoff run signoff/ipf.toml`` on the frozen
+design::
+
+  SIGNOFF FAIL ipf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  fail port_skew/func/SS/clk: 0.064568 ns (at most 0.05555), logger.write_entry[42]$_DFFE_PP_/CLK at 0.3987, mean 0.3341; 1 of 971 port registers over
+
+Sign-off counts 971 port registers where the tree stage counts 958: the first and last flop of
+each chain face ``scan_in`` and ``scan_out``. The leaf by leaf order had ended chain 7 on
+``logger.write_entry[42]``, a log bank driver on a later leaf behind three delay buffers.
+``1cb48c9`` keeps chain ends on flops clocked within 25 ps of the mean at SS; on this build's
+tree that bars 98 flops from the ends, and chain 7 then ends on ``miss_in.capture_q[24]``.
+Electrical passed, with the half way buffers in place.
+
+Release 1.0 against the second build
+------------------------------------
+
+The release run's table of release 1.0 against release 1.1 is in runs/release11_signoff.rst.
 
 Release 1.0's figures are sign-off's and the own checks' of its seventh whole run and the tree
 stage of its flow rebuilt on this machine; release 1.1's are the second build's, on which the late

@@ -60,4 +60,9 @@ cts11e    clock tree       +33.0   0          -4.7 (FF)  not run     not run   4
 grt11e    global route     -2.7    n/a        -2.7 (FF)  0           not run   45178  53.0%                        release11_build
 route11e  detailed route   +38.9   0          -19.4 FF   0           0         45178  53.0%                        release11_build
 eco11e    ECO, signoff     +39.0   0          +7.9 (FF)  n/a         0         38890  53.0%                        release11_build
+cts11r    clock tree       +44.6   0          +1.2 (FF)  not run     not run   45201  53.0%                        release11_signoff
+grt11r    global route     +13.6   0          +0.2 (FF)  0           not run   45228  53.0%                        release11_signoff
+route11r  detailed route   +35.5   0          -7.0 FF    0           0         45228  53.0%                        release11_signoff
+eco11r    ECO, signoff     +35.2   0          +8.0 (FF)  n/a         0         38870  53.0%                        release11_signoff
+late11r   late change      +35.3   0          +8.0 (FF)  n/a         0         39083  53.1%                        release11_signoff
 ========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============

@@ -208,6 +208,12 @@ The longer hops load the functional QN nets: 236 endpoints failed setup at SS af
 repair mended them all. Chains 4 and 5 grew most (1,681 to 4,133 um and 1,865 to 3,579 um). Only one value of
 ``SCAN_LEAF_CHANGE`` was run.
 
+A chain's first flop takes ``scan_in`` and its last drives ``scan_out``, so sign-off counts both as
+port registers, within the port skew limit of 55.6 ps. The leaf by leaf order ended one chain on a
+log bank driver behind its later leaf, 64.6 ps after the mean at SS (sixth build in
+runs/release11_build.rst). Since ``1cb48c9`` an end may only stand on a flop clocked within
+``SCAN_END_SKEW`` (25 ps) of the mean at SS, as well as off the reset synchroniser's first stage.
+
 Not covered
 -----------
 

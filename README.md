@@ -21,14 +21,16 @@ written, and `signoff run --release` passed for both on the same build (runs/sig
 Commits after `7cc9625` change the flow for release 1.1, so release 1.0 is built from its own commit:
 `git checkout 3a3e271` (or `7cc9625`, which adds only records and documents), then `make signoff`.
 
-**Release 1.1** is in progress and not signed off. It is a new implementation of the frozen RTL, not an ECO of
-1.0, and its views will replace 1.0's, with the late change applied again as an ECO on its database. The RTL,
-testbench, constraints, outline, pins, pin order, macro placement, power grid and limits are release 1.0's. New
-are the clock tree, built from the placement by the flow's own procedures without dummy loads
-(runs/cts_fourth.rst), the scan chains ordered again on that tree (runs/scan_order.rst), an ECO stage that
-routes only the nets it changes (runs/eco_incremental.rst), and a final stage that times each corner in a session
-of its own (runs/final_timer.rst). Its two builds so far ran stage by stage in a development build folder, not as
-one `make signoff` from a clean checkout (runs/release11_build.rst).
+**Release 1.1** is the build of commit `1cb48c9`: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+beside the locked limits read `SIGNOFF PASS` for `ipf` and for `ipf_eco`, with every own check passing on both and
+the views of both written, and `signoff run --release` passed for both on the same build (runs/release11_signoff.rst).
+Release 1.1 is a new implementation of the frozen RTL, not an ECO of 1.0, and its views replace 1.0's; the late
+change is applied again as an ECO on its database. The RTL, testbench, constraints, outline, pins, pin order, macro
+placement, power grid and limits are release 1.0's. New are the clock tree, built from the placement by the flow's own
+procedures without dummy loads (runs/cts_fourth.rst), the scan chains ordered again on that tree, leaf by leaf
+(runs/scan_order.rst), an ECO stage that routes only the nets it changes and repairs hold again on them
+(runs/eco_incremental.rst), and a final stage that times each corner in a session of its own (runs/final_timer.rst).
+The builds that led to it are in runs/release11_build.rst. Release 1.0 stays buildable from its own commit, as above.
 
 ![Routed Voltri-IPF, signed-off final database of the frozen design: log banks (blue) flush east with gaps between stacked banks, index pair (orange) north, reorder buffer (green) centre west, cells shaded by density, pins in red](runs/layout_final.png)
 ![The same with the late change, signed-off ECO database: the ECO's 188 cells in magenta north-west of the reorder macros](runs/layout_eco.png)
@@ -87,40 +89,44 @@ Closure aims of the project, not limits:
 | hold at FF, both modes, at least +5 ps | +4.6 ps, not met: the frozen design's ECO stage repairs hold on the routed wires and then routes every wire again, which takes about 5 ps from the worst scan hops (`miss_in.hold_q`); a 10 ps margin in place of 8 added 644 hold cells for 0.3 ps | +4.1 ps, not met, for the same reason | signoff, run 7 |
 | clock pin slew at TT, at most 55 ps | 36.1 ps, met once far registers got a leaf of their own (59.9 ps in run 4) | 34.7 ps, met | signoff, run 7 |
 
-### Release 1.1, in progress
+### Release 1.1
 
-Figures come from development builds (runs/release11_build.rst): the flow stage by stage in one build folder, then
-`signoff run` and the own checks on the final database. None is a `make signoff` from a clean checkout. The frozen
-design's figures are the third build's, of commit `30afe48`, whose flow this commit still runs. The late change was
-applied by `make late-eco` to the second build, of commit `b5a60ba`, whose leaves held up to 72 registers. The bars
-are those of the release's plan, beside the locked limits.
+Figures come from the whole run of commit `1cb48c9` (runs/release11_signoff.rst): one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout beside the locked limits, and the two release runs on the same build.
+runs/signoff.csv holds both records. Release 1.0's figures stand beside them. The bars are those of the release's
+plan, beside the locked limits. Paths through the SRAMs, power, IR drop and every area rest on the abstract SRAM
+models, so those figures are estimates.
 
-| target | bar | release 1.0 | release 1.1 | check |
-|---|---|---|---|---|
-| sign-off of the frozen RTL | `SIGNOFF PASS` | PASS | FAIL on clocks (5 register clock pins at up to 61.8 ps of slew at TT, against 60) and on record (figures of 1.0); 26 checks pass | `signoff run signoff/ipf.toml` |
-| clock buffers, delay buffers included | at most 600 | 1,218 | 601, not met (597 after the tree stage) | `make clock-tree` |
-| dummy loads | none | 657 | 0 | `make clock-tree` |
-| clock power on the workload | at least 30% below 5.7 mW | 5.66 mW | 2.63 mW (-53%, estimate) | signoff power |
-| insertion delay at SS, TT, FF | at most 340, 255, 210 ps | 321.5, 239.2, 194.0 ps | 320.9, 236.0, 188.6 ps | `make clock-insertion` |
-| port register skew | 55.6 ps | 37.6 ps | 38.3 ps | signoff clocks, `make port-skew` |
-| register clock pin slew at TT | at most 55 ps (60 the limit) | 36.1 ps | 61.8 ps, not met | signoff clocks |
-| SRAM clock lead over its drivers at FF | at least 40 ps for all 22 | -6.1 ps (log banks, tree stage) | 53.2 to 75.5 ps (tree stage) | runs/cts_fourth.rst |
-| hold at FF, both modes | at least +5 ps | +4.6 ps | +5.8 ps | signoff slack |
-| setup at SS | at least +20 ps | +24.5 ps | +38.8 ps | signoff slack |
-| hold cells on the final database | at most 1,500 | 4,463 | 1,998, not met | `make clock-tree` |
-| placed cells, standard-cell area (one copy, 64) | for the record | 43,148; 6,371 um2, 407,725 um2 | 39,400; 5,816 um2, 372,222 um2 | signoff placement |
-| idle power against full load | at most 15% | 6.82% | 4.86% | `make idle-power` |
-| total power on the workload | for the record | 130.3 mW | 127.3 mW (estimate) | signoff power |
-| nets routed again by the late change (build 2) | at most 2% of the nets (831) | 21,318 | 351; 203 cells added, none removed, resized or moved (0.51%) | signoff frozen, goals (`ipf_eco`) |
-| sign-off of the late change (build 2) | `SIGNOFF PASS` | PASS | FAIL on clocks (the second build's 169 pins) and record; 27 checks pass, frozen and goals among them | `signoff run signoff/ipf_eco.toml` |
-| late change's setup at SS, hold at FF (build 2) | no negative slack | +3.7 ps (`btb_ready` to `_61751_/ENA`), +4.1 ps | +26.4 ps on the same path, +2.6 ps (`registers.count_q[1][14]` to the new `drop_count_q[8]`) | signoff slack (`ipf_eco`) |
+| target | bar | release 1.0 | release 1.1, frozen design (`ipf`) | release 1.1, late change (`ipf_eco`) | check |
+|---|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | PASS, both | PASS, 28 checks; release run PASS, 30 checks, faults 7 of 7 caught | PASS, 29 checks; release run PASS, 31 checks, faults 3 of 3 caught | `make signoff`, `signoff run --release` |
+| clock buffers, delay buffers included | at most 600 | 1,218 | 599 | 599 | `make clock-tree` |
+| dummy loads | none | 657 | 0 | 0 | `make clock-tree` |
+| levels from `clk` to the deepest register | for the record | 14 | 13 | 13 | `make clock-tree` |
+| clock power on the workload | at least 30% below 5.7 mW | 5.66 mW | 2.64 mW (-53%, estimate) | 2.64 mW | signoff power |
+| mean insertion delay at SS, TT, FF | at most 340, 255, 210 ps | 321.5, 239.2, 194.0 ps | 332.3, 245.1, 196.4 ps | 332.4, 245.2, 196.5 ps | `make clock-insertion` |
+| port register skew | 55.6 ps | 37.6 ps | 31.4 ps | 31.5 ps | signoff clocks, `make port-skew` |
+| register clock pin slew at TT | at most 55 ps (60 the limit) | 36.1 ps | 53.3 ps | 53.2 ps | signoff clocks |
+| SRAM clock lead over its drivers at FF, tree stage | at least 40 ps for all 22 | -6.1 ps (log banks) | 62.7 to 74.3 ps | the frozen design's | runs/release11_signoff.rst |
+| hold at FF, TT, SS, both modes | at least +5 ps at FF | +4.6, +12.6, +11.2 ps | +8.0, +12.8, +17.0 ps | +8.0, +12.8, +17.0 ps | signoff slack |
+| setup at SS | at least +20 ps | +24.5 ps | +35.2 ps (`candidate_entry[57]` to `tracker.valid_q[38]`) | +35.3 ps (the same path); `btb_ready` to `_61751_/ENA` +196.2 ps by the flow's timer (+3.7 ps in 1.0) | signoff slack |
+| hold cells on the final database | at most 1,500 | 4,463 | 1,462 | 1,487 | `make clock-tree` |
+| placed cells | for the record | 43,148 | 38,870 | 39,083 | signoff placement |
+| standard-cell area, one copy and 64 | for the record | 6,370.7 um2, 407,725 um2 | 5,762.5 um2, 368,799 um2 | 5,788.8 um2 | signoff placement |
+| idle power against full load | at most 15% | 6.82% | 4.84% | 4.85% | `make idle-power` |
+| total power on the workload | for the record | 130.3 mW | 127.29 mW (estimate) | 127.34 mW | signoff power |
+| static IR drop | at most 3% | 2.52% | 2.51% | 2.51% | signoff ir |
+| nets routed again by the late change | at most 2% of the nets (831) | 21,318 | n/a | 378; 206 cells added, none removed, resized or moved (0.55%) | signoff goals, frozen (`ipf_eco`) |
+| scan shift, four-state check | every bit out right; PASS | PASS | 0 errors; XCHECK PASS in 907 cycles | 0 errors; XCHECK PASS in 1,274 cycles | `make scan-check`, `make xcheck` |
+| SLVT share, utilization | at most 32%; for the record | 7.62%, 54.58% | 7.84%, 53.04% | 7.97%, 53.10% | `make vt-check`, `make utilization-check` |
+| hand-off views | every view written and read back | PASS | PASS, build/handoff/ipf | PASS, build/handoff/ipf_eco | `make handoff` |
 
 The outline is fixed at RTL freeze: die 233.82 x 176.31 um (41,225 um2), core 229.50 x 171.99 um (39,472 um2),
-starting utilization 52.1%. Release 1.1 keeps it, with the pins, pin order and macros: `scripts/pin_table.py` run on
-the second and third builds' final databases writes the pin and strap tables of doc/integration.rst exactly as they stand,
-but for the line that names the source database.
+starting utilization 52.1%. Release 1.1 keeps it, with the pins, pin order and macros: `scripts/pin_table.py` on
+release 1.1's final database writes the pin and strap tables of doc/integration.rst exactly as they stood for release
+1.0, but for the line that names the source database and its hash.
 
-![Release 1.1, third build: the final database, drawn as release 1.0's above](runs/layout_release11.png)
+![Release 1.1: the frozen design's final database of the whole run, drawn as release 1.0's above](runs/layout_release11.png)
 ![Its clock tree: pin and root buffers black, gates purple, branch buffers blue, SRAM branches teal, delay buffers orange, leaf buffers green with thin lines to their registers](runs/clock_tree_release11.png)
 
 ## Tools
@@ -149,8 +155,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, GNU make, GNU patch, the OpenROAD 
 
 `make ci` takes about 10 minutes on 15 cores. `make signoff` took 4 hours 11 minutes from a clean checkout in release
 1.0's seventh run: 1 hour 55 minutes to the frozen design's GDS, 1 hour 18 minutes for the late change's ECO (beside a
-release run), and 1 hour for the two sign-off runs, the own checks and the views. Release 1.1's third build took
-about 60 minutes from synthesis to GDS (12 minutes of detailed routing and 25 in the ECO stage).
+release run), and 1 hour for the two sign-off runs, the own checks and the views. Release 1.1's whole run took
+1 hour 49 minutes from an empty build folder to the end of `make signoff`, and its release runs about 15 minutes each.
 
 ## Status
 
@@ -193,54 +199,35 @@ Release 1.0, open:
 - Sign-off's mutant check counts one survivor in the frozen design's control logic (`reorder.candidate_valid`
   stuck at 1), which the project's four-state check catches (runs/mutants_survivors.rst).
 
-Release 1.1, done so far (runs/release11_build.rst):
+Release 1.1, closed (runs/release11_signoff.rst):
 
-- A clock tree built from the placement (runs/cts_fourth.rst), read against release 1.0's tree level by level in
-  the same record, with why that one took 1,218 buffers. In the third build: 601 clock buffers, no dummy load, 12
-  levels, clock power on the workload 2.63 mW against 5.66 mW, insertion delay 320.9, 236.0 and 188.6 ps at SS, TT
-  and FF, and port register skew 38.3 ps.
-- Every SRAM clock leads its drivers by 53.2 to 75.5 ps at FF at the tree stage, the log banks by way of a feed of
-  their own from the clock pin, column heads and a later leaf for 11 leaves of bank drivers (design review
-  finding 16).
-- Scan chains ordered again on the tree within their own flops (runs/scan_order.rst): on release 1.0's tree the
-  repair added 1,475 hold buffers in place of 2,593, for hops 21% longer in all; the chains shift clean in every
-  build.
-- The ECO stage routes only the nets it changes, each attempt in a session of its own, and takes up the nets of
-  the pins that DRT-1231 names (runs/eco_incremental.rst). Third build: hold at FF +5.8 ps and setup at SS
-  +38.8 ps by sign-off. On the second build the late change routed 351 nets again, against 21,318 in release 1.0.
-- The final stage times each corner in a session of its own (runs/final_timer.rst). On a routed database of
-  release 1.0's flow it picked sign-off's budget reference flop at SS, FF and TT and agreed with sign-off on every
-  endpoint check that does not start at `scan_en`. The two-corner session had picked one flop for both corners,
-  which moved `btb_ready`'s path by 2.9 ps there and accounts for the late change's 3.7 ps gap, since its two
-  reports differ only in that flop.
+- `SIGNOFF PASS ipf` and `SIGNOFF PASS ipf_eco` from one `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+  `1cb48c9` beside the locked limits, with signoff/pending empty, every own check passing on both and every hand-off
+  view written for both, and `signoff run --release` passing for both on the same build (faults 7 of 7 and 3 of 3).
+- The clock tree, built from the placement (runs/cts_fourth.rst, with why release 1.0's took 1,218 buffers): 599
+  clock buffers, no dummy load, 13 levels, clock power 2.64 mW against 5.66 mW, insertion delay 332.3, 245.1 and
+  196.4 ps at SS, TT and FF, port register skew 31.4 ps, register clock pin slew 53.3 ps at TT. A clock driver far
+  from its loads reaches them through a buffer half way, and the ECO splits any leaf whose registers read over
+  60 ps of slew at SS on the extracted wires (none in this run).
+- Every SRAM clock leads its drivers by 62.7 to 74.3 ps at FF at the tree stage (design review findings 10 and 16).
+- Scan chains ordered again on the tree, leaf by leaf, with chain ends within 25 ps of the mean clock
+  (runs/scan_order.rst): 1,462 hold cells on the frozen design's final database against 4,463 in release 1.0.
+- The ECO stage routes only the nets it changes and repairs hold again on their extracted wires; the late change
+  does the same and routed 378 nets again, against 21,318 in release 1.0. Hold at FF +8.0 ps, setup at SS +35.2 ps.
+- The final stage times each corner in a session of its own (runs/final_timer.rst), which accounts for release
+  1.0's 3.7 ps gap on the late change.
 - Design review findings 16 to 20, each with its run, in doc/design_review.rst.
+- The pin and strap tables of doc/integration.rst come out unchanged from release 1.1's final database.
 
 Release 1.1, open:
 
-- Sign-off of the frozen RTL: `SIGNOFF FAIL` on clocks in the third build, since 5 register clock pins on one
-  tracker entry's leaf (a `BUFx12f` on 35 registers in 22.5 x 7.8 um) see 61.8 ps of slew at TT against 60. The
-  second build had 169 such pins on leaves of up to 72 registers, and the third caps a leaf at 40 sinks. A lower
-  slew target at the tree stage would upsize such a leaf without a buffer; it was not built. `record` fails too,
-  since runs/signoff.csv holds release 1.0's figures until release 1.1's whole run renews it.
-- Clock buffers: 601 against the bar of 600. The tree stage leaves 597, and the ECO stage's copies of a leaf for
-  four far registers, a fix kept from release 1.0's tree, add 4.
-- Hold cells: 1,998 on the third build's final database against the bar of 1,500 (`make clock-tree` fails on
-  it). 1,472 come from the tree stage, 54 from global routing and 472 from the ECO stage. About 600 of them hold the
-  512 fill bus inputs and the miss and register port inputs, which meet the specification's zero minimum input
-  delay against the mean clock only with the 5% derates apart by about 20 ps at FF. Tried: the scan order (2,208 to
-  1,363 after the tree stage), a hold margin of 2 ps at the tree and global route stages (1,346 in place of 1,643
-  at global route, with 51 endpoints left failing and setup at -5.5 ps), input registers aimed 40 ps early (they
-  could not come earlier), and an ECO hold margin of 8 ps in place of 10.
-- The register clock pin slew aim of 55 ps at TT is not met (61.8 ps), with the first item.
-- The late change has not been applied to the third build; on the second its hold at FF is +2.6 ps, under the
-  frozen design's aim of 5 ps, since its script repairs hold once, before its route.
+- doc/integration.rst: its pin and strap tables are written from release 1.1's final database, but the figures of
+  its text (view sizes, instance counts, slack, insertion delay, IR drop and the late change's section) are still
+  those of release 1.0's seventh run; the views themselves are release 1.1's (build/handoff/).
 - The SRAM clock leads are measured at the tree stage only, on estimated wires; no check reads them on the
   extracted final database.
-- Not run for release 1.1: one `make signoff` from a clean checkout, the release runs, the hand-off views and
-  doc/integration.rst on its databases. The DRT-1231 rounds of the ECO router have not met a real stop: no
-  release 1.1 route nor the ECO runs on release 1.0's database stopped on it.
-- `flow/ipf/scan_order.tcl` repeats the search for the reset synchronizer's first stage from
-  `flow/ipf/stitch.tcl`; moving it into the flow library changes every stage's stamp, so it waits for the next
-  whole run.
+- The DRT-1231 rounds of the ECO router have not met a real stop in any release 1.1 build.
+- Clock buffers (599 against 600) and hold cells (1,462 and 1,487 against 1,500) meet their bars with little room.
+- `mk/late_eco.mk` repeats the ECO stage's extraction, hold pass and route lines from the Makefile.
 
 The block is flat, so the flat timing check across a hierarchy does not apply.
