@@ -175,9 +175,6 @@ module ipf_tb;
   int reg_next_id = 0;
   int reg_idle_percent = 0;
 
-  // Hold the data buses still between transfers, as the idle measurement assumes
-  bit quiet_buses = 1'b0;
-
   // Predecode vectors
   logic [767:0] vectors [64];
   logic [191:0] vector_branches [logic [63:0]];
@@ -374,7 +371,6 @@ module ipf_tb;
     end else begin
       word = random64();
       miss_valid = 1'b0;
-      if (quiet_buses) word = '0;
     end
     miss_kind = word[63:62];
     miss_line = word[61:20];
@@ -394,10 +390,6 @@ module ipf_tb;
     fill_valid = 1'b0;
     fill_tag = 6'(random(64));
     fill_data = random_wide();
-    if (quiet_buses) begin
-      fill_tag = '0;
-      fill_data = '0;
-    end
     if (fill_plan.exists(cycle)) begin
       code = fill_plan[cycle];
       fill_plan.delete(cycle);
@@ -445,11 +437,6 @@ module ipf_tb;
       reg_write = 1'(random(2));
       reg_addr = 12'(random(4096));
       reg_wdata = 32'(random64());
-      if (quiet_buses) begin
-        reg_write = 1'b0;
-        reg_addr = '0;
-        reg_wdata = '0;
-      end
     end
   endtask
 
@@ -1088,7 +1075,6 @@ module ipf_tb;
     startup();
     reg_expect(REG_CONTROL, CONTROL_RESET);
     $display("idle with logging on");
-    quiet_buses = 1'b1;
     $display("FIGURE idle_start_ns %0.1f", real'(cycle) * period_ns);
     wait_cycles(3000);
     $display("FIGURE idle_end_ns %0.1f", real'(cycle) * period_ns);
