@@ -41,7 +41,11 @@ module ipf_tb;
   logic [31:0] reg_rdata;
   logic [7:0] scan_out;
 
+`ifdef IPF_TB_TRACKER_DEPTH
+  ipf #(.TRACKER_DEPTH(TRACKER_DEPTH)) dut (
+`else
   ipf dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),

@@ -3,7 +3,13 @@
 package ipf_tb_pkg;
 
   // Must equal the design's TRACKER_DEPTH, which may be set anywhere from 28 to 48
+  // Defining IPF_TB_TRACKER_DEPTH sets the depth of the bench and of the design together.
+  // Without it the design is built with its own default and no parameter is overridden.
+`ifdef IPF_TB_TRACKER_DEPTH
+  localparam int TRACKER_DEPTH = `IPF_TB_TRACKER_DEPTH;
+`else
   localparam int TRACKER_DEPTH = 48;
+`endif
 
   localparam int LOG_ENTRIES = 4096;
   localparam int INDEX_SETS = 512;
