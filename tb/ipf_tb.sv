@@ -110,6 +110,9 @@ module ipf_tb;
   longint miss_accepted = 0;
   longint last_miss_cycle = -1;
   int junk_index = 0;
+  int filler_index = 0;
+  bit intake_strict = 1'b0;
+  longint miss_taken [logic [41:0]];
 
   // Output sinks
   int prefetch_ready_percent = 100;
@@ -149,6 +152,7 @@ module ipf_tb;
   bit prefetch_seen = 1'b0;
   logic [41:0] watch_line = '0;
   longint watch_cycle = -1;
+  longint first_offer [logic [41:0]];
   logic [41:0] prefetch_trace [$];
   bit trace_prefetches = 1'b0;
   longint prefetch_trace_cycles [$];
@@ -450,6 +454,7 @@ module ipf_tb;
     bit hit;
     miss_accepted++;
     last_miss_cycle = cycle;
+    miss_taken[entry_line(word)] = cycle;
     if (log_enable) begin
       history.push_back(word);
       line_positions[entry_line(word)].push_back(logged);
@@ -614,6 +619,7 @@ module ipf_tb;
       btb_stalled = btb_valid && !btb_ready;
       btb_held = btb_record;
 
+      if (intake_strict && miss_valid && !miss_ready) fail("miss offered and not taken");
       if (miss_valid && miss_ready) begin
         word = miss_queue.pop_front();
         miss_offering = 1'b0;
@@ -621,6 +627,8 @@ module ipf_tb;
       end
       prefetch_seen = 1'b0;
       if (prefetch_valid && watch_cycle < 0 && prefetch_line == watch_line) watch_cycle = cycle;
+      if (prefetch_valid && first_offer.exists(prefetch_line) && first_offer[prefetch_line] < 0)
+        first_offer[prefetch_line] = cycle;
       if (prefetch_valid && prefetch_ready) accept_prefetch();
       if (btb_valid && btb_ready) accept_record();
       monitor_register();
@@ -1063,12 +1071,200 @@ module ipf_tb;
     if (worst > limit) fail($sformatf("miss to prefetch %0d cycles, over %0d", worst, limit));
   endtask
 
+  // Log a head line and 40 fresh lines
+  // The fresh sets start at the other parity from the head's set, so consecutive lines alternate
+  // index macros and every miss is taken in the cycle it is offered.
+  task automatic log_history(int region, int number, int head_set, output logic [41:0] head,
+                             output logic [41:0] first);
+    int base;
+    base = 128 + 48 * number + ((head_set % 2 == 0) ? 1 : 0);
+    head = make_line(region, head_set);
+    first = make_line(region, base);
+    log_miss(head);
+    for (int i = 0; i < 40; i++) log_miss(make_line(region, base + i));
+  endtask
+
+  // Log filler lines in sets 400 to 499
+  task automatic log_filler(int region, int count);
+    for (int i = 0; i < count; i++) begin
+      log_miss(make_line(region, 4096 + 512 * (filler_index / 100) + 400 + filler_index % 100));
+      filler_index++;
+    end
+    wait_misses();
+    wait_cycles(4);
+  endtask
+
+  function automatic int log_bank(int position);
+    return ((position % 16) + 16) % 16;
+  endfunction
+
+  function automatic int last_position(logic [41:0] line);
+    return line_positions[line][line_positions[line].size() - 1];
+  endfunction
+
+  // Settings shared by the stream start cases
+  task automatic stream_case_begin();
+    drain();
+    clear_counters();
+    reg_write_wait(REG_CONTROL, CONTROL_RESET);
+    reg_write_wait(REG_CONTEXT, 32'h0000_5A5A);
+    l2_mode = L2_FIXED;
+    l2_latency = 20;
+    prefetch_ready_percent = 100;
+    btb_ready_percent = 100;
+    intake_strict = 1'b1;
+  endtask
+
+  task automatic stream_case_end(longint streams);
+    drain();
+    intake_strict = 1'b0;
+    l2_latency = FILL_LATENCY;
+    check_counters(1'b1, streams);
+  endtask
+
+  // Miss the head lines in consecutive cycles, then the lines in after, and time each stream
+  // Stream k's first request is the first cycle in which its first line is offered.
+  task automatic time_stream_starts(string label, logic [41:0] heads [$], logic [41:0] firsts [$],
+                                    logic [41:0] after [$], output int latency [$]);
+    longint start;
+    int hits;
+    bit waiting;
+    foreach (firsts[k]) first_offer[firsts[k]] = -1;
+    hits = model_hits;
+    foreach (heads[k]) log_miss(heads[k]);
+    foreach (after[k]) log_miss(after[k]);
+    wait_misses();
+    start = miss_taken[heads[0]];
+    foreach (heads[k]) begin
+      if (miss_taken[heads[k]] != start + k)
+        fail($sformatf("%s: head %0d taken in cycle %0d, expected %0d", label, k, miss_taken[heads[k]], start + k));
+    end
+    if (model_hits - hits != heads.size())
+      fail($sformatf("%s: %0d of %0d head misses hit the bench index model", label, model_hits - hits, heads.size()));
+
+    // Wait for every stream's first line
+    waiting = 1'b1;
+    while (waiting) begin
+      waiting = 1'b0;
+      foreach (firsts[k]) if (first_offer[firsts[k]] < 0) waiting = 1'b1;
+      if (waiting) tick();
+      if (cycle > start + 100) begin
+        fail($sformatf("%s: a stream made no first request within 100 cycles", label));
+        break;
+      end
+    end
+
+    latency.delete();
+    foreach (firsts[k]) begin
+      if (first_offer[firsts[k]] < 0) latency.push_back(100);
+      else latency.push_back(int'(first_offer[firsts[k]] - miss_taken[heads[k]]));
+      $display("%s: stream %0d missed in cycle %0d, first request in cycle %0d, %0d cycles", label, k,
+               miss_taken[heads[k]], first_offer[firsts[k]], latency[k]);
+    end
+  endtask
+
+  // Four streams started in consecutive cycles, with no log write in the way of a first read
+  task automatic stream_starts_consecutive(output int worst);
+    logic [41:0] heads [$];
+    logic [41:0] firsts [$];
+    logic [41:0] after [$];
+    logic [41:0] head;
+    logic [41:0] first;
+    int latency [$];
+    $display("four streams started in consecutive cycles");
+    stream_case_begin();
+    for (int k = 0; k < 4; k++) begin
+      log_history(10, k, 64 + k, head, first);
+      heads.push_back(head);
+      firsts.push_back(first);
+    end
+    wait_misses();
+    wait_cycles(10);
+    time_stream_starts("consecutive starts", heads, firsts, after, latency);
+    worst = 0;
+    foreach (latency[k]) begin
+      if (latency[k] > worst) worst = latency[k];
+      if (latency[k] > 9)
+        fail($sformatf("consecutive starts: stream %0d miss to first prefetch %0d cycles, over 9", k, latency[k]));
+      if (latency[k] != 7)
+        fail($sformatf("consecutive starts: stream %0d miss to first prefetch %0d cycles, expected 7", k, latency[k]));
+    end
+    stream_case_end(4);
+  endtask
+
+  // Five heads in consecutive cycles, the fifth with every stream busy, then four fresh lines
+  // Stream 0's first entry shares a log bank with the third hit and stream 2's with the fifth,
+  // so both first reads meet a log write. The padding is computed from the log model, so the
+  // placement holds whatever was logged before.
+  task automatic stream_starts_with_log_writes(output int worst);
+    logic [41:0] heads [$];
+    logic [41:0] firsts [$];
+    logic [41:0] after [$];
+    logic [41:0] head;
+    logic [41:0] first;
+    int latency [$];
+    int pad;
+    int head_position;
+    $display("four streams started with log writes on their first reads' banks");
+    stream_case_begin();
+
+    // Log histories 0 and 1, then pad so that stream 2's first entry is two banks after stream 0's
+    for (int k = 0; k < 2; k++) begin
+      log_history(11, k, 64 + k, head, first);
+      heads.push_back(head);
+      firsts.push_back(first);
+    end
+    wait_misses();
+    wait_cycles(4);
+    pad = log_bank(last_position(firsts[0]) + 2 - (logged + 1));
+    log_filler(11, pad);
+
+    // Log histories 2 to 4, then pad so that the fifth hit's entry shares stream 2's bank
+    for (int k = 2; k < 5; k++) begin
+      log_history(11, k, 64 + k, head, first);
+      heads.push_back(head);
+      firsts.push_back(first);
+    end
+    wait_misses();
+    wait_cycles(4);
+    pad = log_bank(last_position(firsts[2]) - 4 - logged);
+    log_filler(11, pad);
+    head_position = logged;
+    $display("stream 0 first entry %0d, stream 2 first entry %0d, hits from position %0d",
+             last_position(firsts[0]), last_position(firsts[2]), head_position);
+    if (log_bank(last_position(firsts[0])) != log_bank(head_position + 2) ||
+        log_bank(last_position(firsts[2])) != log_bank(head_position + 4))
+      fail("histories not placed on the banks of the third and fifth hits");
+    wait_cycles(10);
+
+    // The fifth hit starts nothing, so only four first lines are timed
+    firsts.delete(4);
+    for (int i = 0; i < 4; i++) after.push_back(make_line(11, 2048 + 69 + i));
+    time_stream_starts("starts with log writes", heads, firsts, after, latency);
+    if (last_position(heads[0]) != head_position)
+      fail($sformatf("first hit logged at %0d, expected %0d", last_position(heads[0]), head_position));
+    worst = 0;
+    foreach (latency[k]) begin
+      if (latency[k] > worst) worst = latency[k];
+      if (latency[k] > 9)
+        fail($sformatf("starts with log writes: stream %0d miss to first prefetch %0d cycles, over 9", k, latency[k]));
+      if (latency[k] > 8)
+        fail($sformatf("starts with log writes: stream %0d miss to first prefetch %0d cycles, over 8", k, latency[k]));
+    end
+    stream_case_end(4);
+  endtask
+
   task automatic test_latency();
     int fill_worst;
     int miss_worst;
+    int case_worst;
     startup();
     measure_fill_to_record(4, 8, fill_worst);
     measure_miss_to_prefetch(3, 9, 4, miss_worst);
+    stream_starts_consecutive(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    stream_starts_with_log_writes(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
     $display("FIGURE fill_to_record_cycles %0d", fill_worst);
     $display("FIGURE miss_to_prefetch_cycles %0d", miss_worst);
     drain();
