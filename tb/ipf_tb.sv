@@ -1282,6 +1282,84 @@ module ipf_tb;
     check_counters(1'b1, 0);
   endtask
 
+  // Sustained replay at TRACKER_DEPTH 28 and fills of exactly 28 cycles
+  // A hit every 90 cycles lands 110 lines further on, inside the running stream, so the merge
+  // keeps one stream supplied and the tracker sets the rate. Fresh misses every third cycle add
+  // log writes that meet the stream's reads.
+  task automatic test_depth28();
+    localparam int LINES = 1580;
+    localparam int SETS = 400;
+    localparam int HIT_SPACING = 90;
+    localparam int HIT_STRIDE = 110;
+    localparam int WINDOW = 800;
+    logic [41:0] lines [$];
+    longint first;
+    longint window_count;
+    int step_count;
+    int hit_count;
+    int fresh_count;
+    real rate;
+    if (TRACKER_DEPTH != 28) begin
+      fail($sformatf("the depth 28 run needs a bench built with TRACKER_DEPTH 28, not %0d", TRACKER_DEPTH));
+      return;
+    end
+    startup();
+    l2_mode = L2_FIXED;
+    l2_latency = 28;
+    reg_write_wait(REG_CONTEXT, 32'h0000_5A5A);
+    reg_write_wait(REG_CONTROL, control_word(1'b1, 1'b0, REPLAY_LENGTH_MAX));
+    intake_strict = 1'b1;
+
+    // Log the history in sets 0 to 399, at most four lines a set
+    for (int i = 0; i < LINES; i++) begin
+      lines.push_back(make_line(10, (i / SETS) * 512 + i % SETS));
+      log_miss(lines[i]);
+    end
+    wait_misses();
+    $display("logged %0d lines in sets 0 to %0d", LINES, SETS - 1);
+    wait_cycles(5);
+    reg_write_wait(REG_CONTROL, control_word(1'b1, 1'b1, REPLAY_LENGTH_MAX));
+
+    // Hit the history every 90 cycles and log a fresh line in sets 400 to 511 every third cycle
+    first = -1;
+    window_count = 0;
+    step_count = 0;
+    hit_count = 0;
+    fresh_count = 0;
+    while (first < 0 || cycle < first + 100 + WINDOW) begin
+      if (step_count % HIT_SPACING == 0) begin
+        if (hit_count * HIT_STRIDE >= LINES) begin
+          fail("history too short for the measurement window");
+          break;
+        end
+        log_miss(lines[hit_count * HIT_STRIDE]);
+        hit_count++;
+      end
+      if (step_count % 3 == 1) begin
+        log_miss(make_line(11, (fresh_count / 112) * 512 + 400 + fresh_count % 112));
+        fresh_count++;
+      end
+      tick();
+      step_count++;
+      if (prefetch_seen) begin
+        if (first < 0) first = cycle;
+        if (cycle >= first + 100 && cycle < first + 100 + WINDOW) window_count++;
+      end
+      if (first < 0 && step_count > 500) begin
+        fail("no replay");
+        break;
+      end
+    end
+    rate = real'(window_count) / real'(WINDOW);
+    $display("%0d hits and %0d fresh misses, %0d requests in %0d cycles from cycle %0d", hit_count, fresh_count,
+             window_count, WINDOW, first + 100);
+    $display("FIGURE depth28_lines_per_cycle %0.3f", rate);
+    if (rate < 0.9) fail($sformatf("lines per cycle %0.3f below 0.9 at TRACKER_DEPTH 28", rate));
+    drain();
+    intake_strict = 1'b0;
+    check_counters();
+  endtask
+
   // Random misses from a small pool, random back-pressure, out-of-order fills
   task automatic test_random();
     logic [41:0] pool [$];
@@ -2135,6 +2213,12 @@ module ipf_tb;
     finish_run();
   end
 
+  initial if (selected("depth28")) begin
+    cycle_limit = 5000;
+    test_depth28();
+    finish_run();
+  end
+
   initial if (selected("random")) begin
     cycle_limit = 6000;
     test_random();
@@ -2179,8 +2263,8 @@ module ipf_tb;
 
   initial begin
     #1;
-    if (!selected(test_name) || !(test_name inside {"workload", "latency", "idle", "random", "reset", "registers",
-                                                   "review", "vectors", "overlap", "lap"})) begin
+    if (!selected(test_name) || !(test_name inside {"workload", "latency", "idle", "depth28", "random", "reset",
+                                                   "registers", "review", "vectors", "overlap", "lap"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
