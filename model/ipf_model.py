@@ -370,7 +370,6 @@ class Model:
 
         for s, stream in enumerate(self.streams):
             if not stream.valid:
-                self.clear_fresh()
                 stream.valid = True
                 stream.base = start
                 stream.pointer = start
@@ -383,11 +382,6 @@ class Model:
         self.note("start %d dropped, every stream busy" % start)
         return "busy"
 
-    # Keep priority over the round robin for the newest stream only
-    def clear_fresh(self):
-        for stream in self.streams:
-            stream.fresh = False
-
     def start_all(self):
         while self.pending_starts:
             self.start()
@@ -395,7 +389,7 @@ class Model:
     def active_streams(self):
         return [s for s in range(STREAMS) if self.streams[s].valid]
 
-    # Pick the next stream to read: a fresh stream first, then round robin
+    # Pick the next stream to read: the lowest stream still waiting for its first read, then round robin
     def arbitrate(self):
         for s in range(STREAMS):
             if self.streams[s].valid and self.streams[s].fresh:
@@ -822,7 +816,9 @@ def case_streams(test):
     test.check("hits outside every stream start new ones", model.active_streams() == [0, 1, 2, 3], model.streams)
     model.miss(pack_entry(KIND_BOTH, lines[50], 0, 0))
     test.check("hit with all four streams busy starts nothing", model.start() == "busy" and model.counters["streams"] == 4)
-    test.check("fresh stream reads first", model.arbitrate() == 3)
+    test.check("streams waiting for their first read go lowest first", model.arbitrate() == 1)
+    model.read()
+    test.check("the next waiting stream reads after it", model.arbitrate() == 2)
 
     model = Model()
     model.reg_write(REG_CONTROL, 1 | (32 << 8))
@@ -870,7 +866,7 @@ def case_tracker(test):
     test.check("start behind a stream opens a second one", model.active_streams() == [0, 1])
     while model.active_streams():
         model.read()
-    test.check("same line from two streams requested once", [line for line, _ in model.requests] == [0x601, 0x602, 0x600] and model.counters["duplicates"] == 4, model.requests)
+    test.check("same line from two streams requested once", [line for line, _ in model.requests] == [0x602, 0x601, 0x600] and model.counters["duplicates"] == 4, model.requests)
 
 
 def case_order(test):

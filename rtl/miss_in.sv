@@ -33,6 +33,7 @@ module miss_in (
   logic        capture_valid_next;
   logic        ready_next;
   logic        hold_clk;
+  logic        capture_clk;
 
   // Hold the capture when both entries are full and the logger stalls
   assign capture_stuck = hold_valid_q & capture_valid_q & !entry_take;
@@ -47,11 +48,16 @@ module miss_in (
   // Drop ready whenever both entries could be full next cycle, so the capture never overflows
   assign ready_next = !port_reset & !index_clearing & !(hold_valid_next & (ready_q | capture_stuck));
 
-  // Sample the pins on the free clock
-  always_ff @(posedge clk) begin
-    if (ready_q) begin
-      capture_q <= {miss_kind, miss_line, miss_slot, miss_context};
-    end
+  // Sample the pins only with a transfer, so that a miss word changing while miss_valid is low clocks nothing
+  clock_gate capture_gate (
+    .clk       (clk),
+    .enable    ((ready_q & miss_valid) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_q <= {miss_kind, miss_line, miss_slot, miss_context};
   end
 
   always_ff @(posedge clk) begin

@@ -45,8 +45,8 @@ module registers (
   localparam int COUNTERS = 7;
 
   // Sample the request and the event pulses
-  // The request fields run on the core clock, because a request can come in
-  // any cycle and every input is captured before it meets other logic.
+  // The request fields load only with a request, from a gate of their own beside the port, so
+  // that data which the master changes between requests clocks nothing.
   logic                request_q;
   logic                blocked_q;
   logic                write_q;
@@ -56,10 +56,18 @@ module registers (
   logic                active_q;
   logic [COUNTERS-1:0] event_in;
   logic                request;
+  logic                field_clk;
 
   assign event_in = {event_record, event_duplicate, event_prefetch, event_stream, event_hit, event_miss, event_fill_drop};
 
-  always_ff @(posedge clk) begin
+  clock_gate field_gate (
+    .clk       (clk),
+    .enable    (reg_req | reset),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     write_q <= reg_write;
     address_q <= reg_addr;
     wdata_q <= reg_wdata;

@@ -46,9 +46,6 @@ module replay (
 
   // Shared state
   logic [1:0]  last_grant_q;
-  logic        first_valid_q;
-  logic [1:0]  first_stream_q;
-  logic [11:0] first_pointer_q;
   logic        request_valid_q;
   logic [1:0]  request_stream_q;
   logic [11:0] request_pointer_q;
@@ -77,28 +74,24 @@ module replay (
   logic [3:0]  pending_next;
 
   // Read choice
-  logic        read_first;
-  logic [1:0]  read_stream;
   logic        refused;
   logic        read_done;
-  logic        first_lap;
   logic        request_lap;
-  logic        first_free;
   logic        request_free;
-  logic        launch_first;
-  logic        first_valid_next;
-  logic [1:0]  first_stream_next;
   logic        request_valid_next;
   logic [1:0]  request_stream_next;
   logic [2:0]  in_flight;
+  logic        room;
   logic [3:0]  eligible;
   logic [3:0]  fresh_eligible;
   logic [3:0]  fresh_grant;
   logic [3:0]  turn_grant;
+  logic [3:0]  choice;
+  logic        launch_read;
+  logic [1:0]  launch_index;
   logic [3:0]  grant;
   logic [1:0]  grant_index;
   logic [11:0] grant_pointer;
-  logic        room;
 
   // Candidate queue
   logic        take;
@@ -197,43 +190,37 @@ module replay (
     end
   end
 
-  // Read the log from the two request registers, a new stream's first read ahead of the other
-  assign read_first = first_valid_q;
-  assign read_valid = first_valid_q | request_valid_q;
-  assign read_pointer = read_first ? first_pointer_q : request_pointer_q;
-  assign read_stream = read_first ? first_stream_q : request_stream_q;
+  // Read the log from the request register
+  assign read_valid = request_valid_q;
+  assign read_pointer = request_pointer_q;
 
   // Retry a read refused for a log write to its bank, and drop one that the write lands on
+  // A retry is never refused again, because the next write goes to the next bank.
   assign refused = read_valid & write_valid & (write_pointer[3:0] == read_pointer[3:0]);
   assign read_done = read_valid & !refused;
-  assign first_lap = first_valid_q & write_valid & (write_pointer == first_pointer_q);
   assign request_lap = request_valid_q & write_valid & (write_pointer == request_pointer_q);
 
   // End a stream when a log write lands on its pointer or on a read it has requested
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       lap[s] = stream_valid_q[s] & write_valid & (write_pointer == stream_pointer_q[s]);
-      lap[s] = lap[s] | (first_lap & (first_stream_q == 2'(s))) | (request_lap & (request_stream_q == 2'(s)));
+      lap[s] = lap[s] | (request_lap & (request_stream_q == 2'(s)));
     end
   end
 
   // Count the queue entries and the reads in flight
   always_comb begin
-    in_flight = 3'(read_valid_q) + 3'(first_valid_q) + 3'(request_valid_q);
+    in_flight = 3'(read_valid_q) + 3'(request_valid_q);
     for (int i = 0; i < 4; i++) begin
       in_flight = in_flight + 3'(queue_valid_q[i]);
     end
   end
 
-  // Load a launched stream's first read straight into its own request register
-  assign first_free = !first_valid_q | (read_done & read_first) | first_lap;
-  assign launch_first = (|launch) & first_free & (in_flight <= 3'd3);
+  // Load the request register when it empties and the queue can take one more entry
+  assign request_free = !request_valid_q | read_done | request_lap;
+  assign room = request_free & (in_flight <= 3'd3);
 
-  // Hold one entry back for a launch while a hit is being handled
-  assign request_free = !request_valid_q | (read_done & !read_first) | request_lap;
-  assign room = request_free & ((in_flight <= 3'd2) | ((in_flight == 3'd3) & !hit_valid));
-
-  // Choose the next read: a new stream first, else round robin
+  // Choose the next read: a stream still waiting for its first read, then a new stream, then round robin
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       eligible[s] = stream_valid_q[s] & !lap[s] & !empty[s];
@@ -269,12 +256,26 @@ module replay (
     end
   end
 
-  assign grant = room ? ((|fresh_eligible) ? fresh_grant : turn_grant) : 4'd0;
+  assign choice = room ? ((|fresh_eligible) ? fresh_grant : turn_grant) : 4'd0;
+
+  // A launch takes the register only when no earlier stream waits, so first reads keep the order of the starts
+  // The launch is the late term here, so it only masks the choice made from the registers.
+  assign launch_read = (|launch) & room & !(|fresh_eligible);
+  assign grant = launch_read ? 4'd0 : choice;
+
+  always_comb begin
+    launch_index = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (launch[s]) begin
+        launch_index = 2'(s);
+      end
+    end
+  end
 
   always_comb begin
     grant_index = 2'd0;
     for (int s = 0; s < 4; s++) begin
-      if (grant[s]) begin
+      if (choice[s]) begin
         grant_index = 2'(s);
       end
     end
@@ -283,36 +284,30 @@ module replay (
   always_comb begin
     grant_pointer = '0;
     for (int s = 0; s < 4; s++) begin
-      grant_pointer = grant_pointer | ({12{grant[s]}} & stream_pointer_q[s]);
+      grant_pointer = grant_pointer | ({12{choice[s]}} & stream_pointer_q[s]);
     end
   end
 
-  // Work out the request registers for the next cycle
+  // Work out the request register for the next cycle
   always_comb begin
-    first_valid_next = first_valid_q & !first_free;
-    first_stream_next = first_stream_q;
-    if (launch_first) begin
-      first_valid_next = 1'b1;
-      for (int s = 0; s < 4; s++) begin
-        if (launch[s]) begin
-          first_stream_next = 2'(s);
-        end
-      end
-    end
     request_valid_next = request_valid_q & !request_free;
     request_stream_next = request_stream_q;
-    if (|grant) begin
+    if (launch_read) begin
+      request_valid_next = 1'b1;
+      request_stream_next = launch_index;
+    end else if (|choice) begin
       request_valid_next = 1'b1;
       request_stream_next = grant_index;
     end
   end
 
   // A stream stays active while it has entries left or a read requested
-  // A launch or a grant needs a free request register, so a register kept for this stream is
-  // never the one being loaded. That keeps the hit arithmetic out of this term.
+  // A load needs a free request register, so a register kept for this stream is never the one
+  // being loaded. A choice that a launch displaces leaves its stream with entries, so the choice
+  // stands in for the grant and keeps the hit arithmetic out of this term.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      pending_next[s] = (first_valid_q & !first_free & (first_stream_q == 2'(s))) | (request_valid_q & !request_free & (request_stream_q == 2'(s))) | grant[s];
+      pending_next[s] = (request_valid_q & !request_free & (request_stream_q == 2'(s))) | choice[s];
     end
   end
 
@@ -320,7 +315,7 @@ module replay (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       valid_next[s] = stream_valid_q[s];
-      fresh_next[s] = stream_fresh_q[s] & !grant[s];
+      fresh_next[s] = stream_fresh_q[s] & !choice[s];
       before_next[s] = stream_before_q[s];
       pointer_next[s] = stream_pointer_q[s];
       end_next[s] = stream_end_q[s];
@@ -329,18 +324,18 @@ module replay (
         fresh_next[s] = 1'b0;
       end else if (launch[s]) begin
         valid_next[s] = 1'b1;
-        fresh_next[s] = !launch_first;
+        fresh_next[s] = !launch_read;
         before_next[s] = hit_pointer;
-        pointer_next[s] = launch_first ? start + 12'd1 : start;
+        pointer_next[s] = launch_read ? start + 12'd1 : start;
         end_next[s] = new_end;
       end else if (merge[s] & ahead[s]) begin
         pointer_next[s] = start;
         end_next[s] = extend[s] ? new_end : stream_end_q[s];
         valid_next[s] = 1'b1;
       end else if (merge[s]) begin
-        pointer_next[s] = stream_pointer_q[s] + 12'(grant[s]);
+        pointer_next[s] = stream_pointer_q[s] + 12'(choice[s]);
         end_next[s] = extend[s] ? new_end : stream_end_q[s];
-        valid_next[s] = extend[s] | !(grant[s] ? last[s] : empty[s]) | pending_next[s];
+        valid_next[s] = extend[s] | !(choice[s] ? last[s] : empty[s]) | pending_next[s];
       end else if (grant[s]) begin
         pointer_next[s] = stream_pointer_q[s] + 12'd1;
         valid_next[s] = !last[s] | pending_next[s];
@@ -380,34 +375,29 @@ module replay (
     assign stream_end_q[s] = end_q;
   end
 
-  // Track the requests, the read in flight and the round robin
+  // Track the request, the read in flight and the round robin
   always_ff @(posedge replay_clk) begin
     if (reset) begin
-      first_valid_q <= 1'b0;
-      first_stream_q <= 2'd0;
       request_valid_q <= 1'b0;
       request_stream_q <= 2'd0;
       read_valid_q <= 1'b0;
       last_grant_q <= 2'd0;
       event_stream_q <= 1'b0;
     end else begin
-      first_valid_q <= first_valid_next;
-      first_stream_q <= first_stream_next;
       request_valid_q <= request_valid_next;
       request_stream_q <= request_stream_next;
       read_valid_q <= read_done;
-      if (|grant) begin
-        last_grant_q <= grant_index;
+      if (launch_read | (|choice)) begin
+        last_grant_q <= request_stream_next;
       end
       event_stream_q <= |launch;
     end
   end
 
   always_ff @(posedge replay_clk) begin
-    if (launch_first) begin
-      first_pointer_q <= start;
-    end
-    if (|grant) begin
+    if (launch_read) begin
+      request_pointer_q <= start;
+    end else if (|choice) begin
       request_pointer_q <= grant_pointer;
     end
   end

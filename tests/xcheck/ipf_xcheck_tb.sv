@@ -106,13 +106,15 @@ module ipf_xcheck_tb;
   // unknown enable still resets its flops in simulation. An unknown gated clock is therefore
   // reported as it stands. Gates behind port handshake flops must be known from cycle 2,
   // the others from cycle 3, once the registered reset has reached their enables.
-  localparam int GATES = 22;
+  localparam int GATES = 24;
 
   logic [GATES-1:0] gate_clock;
   logic [GATES-1:0] gate_port;
   string            gate_name [GATES];
 
   assign gate_clock = {
+    dut.registers.field_gate.gated_clk,
+    dut.miss_in.capture_gate.gated_clk,
     dut.registers.unit_gate.gated_clk,
     dut.record_release.gate.gated_clk,
     dut.tracker.gate.gated_clk,
@@ -137,7 +139,7 @@ module ipf_xcheck_tb;
     dut.miss_in.hold_gate.gated_clk
   };
 
-  assign gate_port = 22'b111 << 19;
+  assign gate_port = 24'b111 << 19;
 
   initial begin
     gate_name = '{"miss_in.hold_gate", "logger.logger_gate", "miss_index.index_gate", "miss_log.log_gate",
@@ -146,7 +148,8 @@ module ipf_xcheck_tb;
                   "fill_capture.group[1]", "fill_capture.group[2]", "fill_capture.group[3]",
                   "fill_capture.group[4]", "fill_capture.group[5]", "fill_capture.group[6]",
                   "fill_capture.group[7]", "predecoder.gate", "reorder.gate", "tracker.gate",
-                  "record_release.gate", "registers.unit_gate"};
+                  "record_release.gate", "registers.unit_gate", "miss_in.capture_gate",
+                  "registers.field_gate"};
   end
 
   // Read every gate's enable inside the design
@@ -155,6 +158,8 @@ module ipf_xcheck_tb;
   logic [GATES-1:0] gate_enable;
 
   assign gate_enable = {
+    dut.registers.field_gate.enable,
+    dut.miss_in.capture_gate.enable,
     dut.registers.unit_gate.enable,
     dut.record_release.gate.enable,
     dut.tracker.gate.enable,
