@@ -100,6 +100,8 @@ export CTS_WIRE_CAP_PER_UM = 0.17
 export CTS_PIN_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_UNIT_GATE = ICGx4_ASAP7_75t_L
+# A clock gate whose enable comes from one of these ports stays at the leaves
+export CTS_LEAF_GATE_PORTS = fill_valid
 # A synthesized gate further than this (um) from its registers' middle moves there
 export CTS_GATE_REACH = 20
 # Leaves hold up to this load (fF) within this half-perimeter (um). A gate

@@ -43,16 +43,28 @@ foreach inst [$block getInsts] {
 }
 
 # Move the unit gates beside the root
-# A gate on the clock net whose enable comes from registers alone is a unit
-# gate. One enabled from a port needs the whole tree's latency to meet its
-# enable's setup, so it stays at the leaves beside its port.
+# A gate on the clock net is a unit gate unless a port in CTS_LEAF_GATE_PORTS
+# reaches its enable. The fill gates' enable comes from fill_valid with 610 ps
+# of the period gone, so they need the whole tree's latency for its setup and
+# stay at the leaves beside their port. The miss and register capture gates
+# get their enables 450 and 560 ps into the period, which leaves the time to
+# reach the root. At the leaves they stretched the ungated net's branches to
+# the north and west edges, and the fill registers then came 110 ps after the
+# mean at SS.
 set clock_net [[$block findBTerm clk] getNet]
 set unit_gates {}
 set leaf_gates 0
 foreach term [$clock_net getITerms] {
   set gate [$term getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
-  if {[llength [dict get [cone [[$gate findITerm ENA] getNet] backward 8] ports]]} {
+  set enable_ports [dict get [cone [[$gate findITerm ENA] getNet] backward 8] ports]
+  set leaf 0
+  foreach port $enable_ports {
+    if {$port in $::env(CTS_LEAF_GATE_PORTS)} {
+      set leaf 1
+    }
+  }
+  if {$leaf} {
     incr leaf_gates
     continue
   }
@@ -94,10 +106,27 @@ foreach inst [$block getInsts] {
 detailed_placement
 flow_note "$gates_moved synthesized clock gates moved to the middle of their registers"
 
+# Move some sinks of the root net to a net of their own, driven from a buffer beside the root
+proc root_branch {root_net sinks name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  foreach term $sinks {
+    $term disconnect
+    $term connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # Buffer the clock pin, and drive the root from there
 # The port's driver sees one buffer input. The pin buffer drives the wire
-# across to the root buffer, which drives the unit gates beside it and one
-# buffer for the ungated registers and the gates at the leaves.
+# across to the root buffer, which drives the unit gates beside it, one buffer
+# for the gates at the leaves and one for the ungated registers.
 set clock_port [$block findBTerm clk]
 set pin_box [$clock_port getBBox]
 set pin_x [expr {max([$pin_box xMax], [[$block getCoreArea] xMin])}]
@@ -107,18 +136,22 @@ $pin_buffer setLocation $pin_x $pin_y
 set root_buffer [buffer_after [[$pin_buffer findITerm Y] getNet] [$db findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_root]
 $root_buffer setLocation $root_x $root_y
 set root_net [[$root_buffer findITerm Y] getNet]
-set free_sinks [clock_sinks $root_net $unit_gates]
-set free_buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_free]
-set free_net [odb::dbNet_create $block clknet_free]
-$free_net setSigType CLOCK
-[$free_buffer findITerm A] connect $root_net
-[$free_buffer findITerm Y] connect $free_net
-foreach term $free_sinks {
-  $term disconnect
-  $term connect $free_net
+
+# Give the gates at the leaves a buffer of their own beside the root
+# Among the ungated registers' branches the fill gates sat four and five levels
+# down, behind a branch at the north edge, and their registers came 110 to
+# 130 ps after the mean at SS.
+set edge_sinks {}
+set free_sinks {}
+foreach term [clock_sinks $root_net $unit_gates] {
+  if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
+    lappend edge_sinks $term
+  } else {
+    lappend free_sinks $term
+  }
 }
-$free_buffer setLocation $root_x $root_y
-$free_buffer setPlacementStatus PLACED
+set edge_net [root_branch $root_net $edge_sinks edge $root_x $root_y]
+set free_net [root_branch $root_net $free_sinks free $root_x $root_y]
 
 # Build each gate's tree, then the ungated tree
 # Leaves are sized to a load and span, with buffers sized to their load, and
@@ -133,9 +166,10 @@ foreach inst [$block getInsts] {
   incr made [build_clock_net $gated [clock_sinks $gated] $prefix]
   incr gates
 }
+incr made [build_clock_net $edge_net $edge_sinks edge]
 incr made [build_clock_net $free_net $free_sinks free]
 detailed_placement
-flow_note "$made leaf and branch buffers below $gates gates and the ungated buffer"
+flow_note "$made leaf and branch buffers below $gates gates and the edge and ungated buffers"
 
 # Size the drivers to their loads
 set drivers {}
