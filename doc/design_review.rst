@@ -62,8 +62,13 @@ enough.
        it, so the first prefetch comes in cycle 10, or 11 with a bank conflict.
      - medium
      - A new stream's first read goes ahead of the round robin (7 cycles, 8 with a bank
-       conflict).
-     - ``+test=latency``
+       conflict). Release 1.2 loads every read into one request register, a stream waiting for
+       its first read ahead of a new start and a new start ahead of the round robin, since with
+       a second register for first reads a round-robin read waited behind every first read and
+       held a queue place, and a fourth start in consecutive cycles read a cycle late, up to
+       11 cycles from miss to prefetch once first reads met log writes.
+     - ``+test=latency`` (four starts in consecutive cycles, first reads that meet log writes),
+       ``make bench-depth28`` (0.9 lines a cycle at ``TRACKER_DEPTH`` 28)
    * - 7
      - The record leaves in cycle 8 with no room for any extra stage.
      - medium

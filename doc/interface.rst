@@ -164,8 +164,8 @@ the request is first offered, and also for a request waiting behind the one on t
 Register port
 ~~~~~~~~~~~~~
 
-The request fields are captured in every cycle, and a request is taken in every cycle with
-``reg_req`` high. Requests may be sent in consecutive cycles. Each request is acknowledged exactly
+The request fields are captured in each cycle with ``reg_req`` high, and a request is taken in
+every such cycle. The fields may change in any cycle with ``reg_req`` low. Requests may be sent in consecutive cycles. Each request is acknowledged exactly
 two cycles after it is sampled, with ``reg_ack`` high for one cycle. A write takes effect at the
 end of the cycle after the request, so the logic sees the new value two cycles after the
 request. A read returns the value held in the cycle after the request. With the acknowledge of a
@@ -194,7 +194,8 @@ Address  Name               Access  Fields
                                     [14:8] replay_length (reset 32), other bits read 0
 0x004    ``CONTEXT``        rw      [15:0] current context (reset 0), other bits read 0
 0x008    ``STATUS``         ro      [0] index clear in progress, [7:4] stream active,
-                                    [13:8] tracker entries in use, [31:16] spare (reads 0)
+                                    [13:8] tracker entries in use at the start of the
+                                    request cycle, [31:16] spare (reads 0)
 0x00C    ``DROPPED_FILLS``  rc      fills dropped for a free or out-of-range tag
 0x010    ``MISSES``         rc      misses logged
 0x014    ``HITS``           rc      index hits
@@ -297,7 +298,8 @@ Fill and allocation on one tag in one cycle
     the next cycle on.
 
 Log write and replay read on one bank
-    The write goes first and the read waits one cycle. The order of reads does not change.
+    The write goes first and the read waits one cycle. The order of reads does not change, so a
+    stream that starts in that cycle reads after the retried read.
 
 Index lookup and pending write-back on one set
     The lookup sees every earlier miss's update of the set, including write-backs still in the
@@ -305,8 +307,9 @@ Index lookup and pending write-back on one set
     it up, whatever the spacing of the misses.
 
 Register write while traffic runs
-    A write takes effect two cycles after its request. Misses taken after its acknowledge obey
-    the new ``CONTROL`` value, and misses taken in or before that cycle may obey either value.
+    A write takes effect two cycles after its request. Misses taken from cycle r - 3 to cycle r,
+    where r is the request cycle, may obey either value, field by field. Earlier misses obey the
+    old value and later ones the new value.
     Streams that have already started keep their count when ``replay_enable`` or
     ``replay_length`` changes. The order of a register write and traffic is otherwise free.
 
@@ -333,7 +336,7 @@ Log head passing a stream
 Back-pressure on both outputs
     Requests and records wait in their channels. When the reorder buffer holds 64 rows or the
     tracker is full, replay stops reading, and it resumes when a row or an entry frees. Nothing
-    is lost.
+    is lost. With ``btb_ready`` low, issue stops once 68 requests wait for their records.
 
 
 Performance
@@ -353,5 +356,6 @@ miss to first prefetch                  cycles from the miss handshake to       
 
 The fill latency is counted from the cycle of the prefetch transfer to the cycle of
 ``fill_valid``. The design gives 6 cycles from fill to record when the filled row is the
-oldest and the output is free, 8 otherwise, and 7 cycles from miss to prefetch (8 when a log
-write meets the first read's bank).
+oldest and the output is free, 8 otherwise, and 7 cycles from miss to prefetch. Each log write
+that meets the bank of the stream's first read, or of the first read of an earlier stream that
+still waits, adds one cycle.

@@ -87,9 +87,11 @@ Replay streams
 A stream holds a base, a read pointer and an end. An index hit with pointer P asks
 for a stream starting at S = P + 1 (all log arithmetic is modulo 4,096). Its length is
 ``CONTROL.replay_length`` (reset value 32), clamped to the distance from S to the log head, so
-that a stream never reads an unwritten entry or one that the head has already overwritten. If
-that distance is 0, or the length is 0, or ``CONTROL.replay_enable`` is 0, the hit starts
-nothing.
+that a stream never reads an unwritten entry. The head is that of the start cycle T, which counts
+every miss that entered cycle 1 of the pipeline by cycle T - 1. If that distance is 0, or the
+length is 0, or ``CONTROL.replay_enable`` is 0, the hit starts nothing. The index keeps a line's
+pointer until the line misses again, and a pointer more than one lap old is not detected. The
+stream then replays the entries now at S and after, up to the head.
 
 Several hits on lines that were logged close together would each start a stream over the same
 entries. To avoid this, a start that falls inside an active stream is merged into it. S falls
@@ -100,13 +102,32 @@ inside stream s when, measured from the stream's base, it lies before the stream
 
 A start that no active stream covers takes the lowest idle stream with base and pointer at S.
 If all four streams are busy, the hit starts nothing. A merge is not counted as a new stream.
+A merge does not cancel a read already chosen for the stream, so one entry before S can still
+be read, at most two cycles after the merge.
 
-Each cycle replay makes at most one log read. A stream that started in the previous cycle reads
-first, and otherwise the active streams take turns in round-robin order. A read needs room in
-the four-entry candidate queue (reads in flight included). Each read advances the stream's
-pointer, and the stream ends when its pointer reaches its end. A stream also ends
-when a log write lands on its read pointer, because that entry is no longer the one it was
-meant to replay.
+Each cycle replay makes at most one log read, from a request register that is loaded in the
+cycle before. The register is loaded when it is free (its read was made, or there was none) and
+the candidate queue has room: the four-entry queue, the read made in the previous cycle and the
+read in the register must together hold three entries or fewer. Each load chooses, in this
+order:
+
+#. a stream that started earlier and still waits for its first read, the lowest stream first
+#. a stream that starts in this cycle, so that it reads in the next cycle
+#. the next active stream in round-robin order, in ascending stream number, starting after the
+   stream that was loaded last
+
+A log write to the bank of the read in the register goes first, and the read is made in the next
+cycle, ahead of any other. A stream that starts while the register holds such a read therefore
+reads one cycle later, after it. A retried read is never refused again, because the next write
+goes to the next bank. Replay may also leave a cycle without a read while a stream is active,
+when a log write refuses the read or the queue is full. The throughput under Performance in
+interface.rst bounds such cycles.
+
+Each load advances the stream's pointer, and the stream ends when its pointer reaches its end.
+A stream is busy up to and including the cycle of its last log read. A stream also ends when a
+log write lands on its read pointer or on the read in the register, because that entry is no
+longer the one it was meant to replay. In the cycle of that log write the stream still takes a
+merge, which is lost.
 
 Consider the log holding lines A, B, C, D, E, F, G from entry 100 onward. The core later misses
 A, B, C and D in four consecutive cycles and all four hit the index. Without the merge rule, four
@@ -164,9 +185,13 @@ Cycle  Stage
 7      ``prefetch_valid`` is asserted
 =====  ========================================================================
 
-A log write to the bank being read in cycle 4 goes first and delays the read by one cycle, so
-``prefetch_valid`` rises in cycle 8 at worst. A new stream reads ahead of the round robin, so
-other active streams add nothing. The target is 9 cycles.
+A miss that waits in ``miss_in`` while the index write-back buffer is full enters cycle 1 when it
+leaves, at most three cycles after its handshake, and every later stage moves with it. A new
+stream reads ahead of the round robin, so other active streams add nothing. A log write to the
+bank being read in cycle 4 goes first and delays the read by one cycle, so ``prefetch_valid``
+rises in cycle 8. The same write delays by one cycle the first read of a stream that starts in
+cycle 4, so each log write that meets a first read adds one cycle to that stream and to each
+stream that starts while it waits. The target is 9 cycles.
 
 Cycle 0 is the cycle in which ``fill_valid`` is high. The path from fill to record is:
 
@@ -408,14 +433,17 @@ tree, so the clock gates sit high in the tree. Each unit and each replay stream 
 gate, an ``ICGx1`` cell behind the ``clock_gate`` wrapper whose test enable is ``scan_en``. A
 gate's enable is an OR of flops that are set a cycle ahead of the unit's work and of a reset
 signal, so every gated flop is clocked in every cycle of reset and none stays unknown after it.
-Counters count events only, and nothing toggles while the block is idle. Only the reset
-pipeline, the port capture registers, ``miss_ready``, the fill capture valid and the enable flops
-themselves run on the free clock. The idle target is standard-cell power with logging enabled
+Counters count events only, and nothing toggles while the block is idle. The miss word and the
+register request fields are captured only with a transfer, so data that the neighbours change
+between transfers clocks nothing. Only the reset pipeline, ``miss_ready`` and the skid's valid
+flags, the register request flag, the fill capture valid and the enable flops themselves run on
+the free clock. The idle target is standard-cell power with logging enabled
 and no traffic of at most 15% of full load.
 
 =====================================  ============================================================
 Gate                                   Enable
 =====================================  ============================================================
+``miss_in`` capture                    ``miss_valid`` at the pin with ``miss_ready``, ``reset``
 ``miss_in`` second entry               capture valid, ``reset``
 ``logger``                             entry valid, ``reset``
 ``miss_index``                         entry valid, busy flop (lookup, compare, pending write-back
@@ -432,6 +460,7 @@ Gate                                   Enable
 ``record_release``                     busy flop (own stages or a row in use), ``port_reset``
 ``registers``                          busy flop (request or event), accepted request,
                                        ``port_reset``
+``registers`` request fields           ``reg_req`` at the pin, ``reset``
 =====================================  ============================================================
 
 The tracker, release and register gates take ``port_reset`` (either reset stage) in place of
@@ -440,7 +469,9 @@ The tracker, release and register gates take ``port_reset`` (either reset stage)
 is set. A fill gives no warning, so the fill capture gates take ``fill_valid`` straight from
 the pin with 610 ps of the period gone, which is why they are small gates at the leaves. The
 predecoder's busy flop is set from the same pin, so its gate is open in fill cycle 1 when the
-decode register loads.
+decode register loads. The miss capture and register field gates also take their pins directly,
+but ``miss_valid`` and ``reg_req`` arrive 450 and 560 ps into the period, which leaves the time to
+reach the root, so these two stand there with the other unit gates.
 
 A gate that opens in a cycle in which nothing under it changes costs power and changes no port.
 The reorder gate is an example. Its flops change only on an allocation, which needs a candidate,
@@ -450,8 +481,9 @@ never looks inside it, so no bench run can tell such an enable from the right on
 
 The rule for idle is therefore set on the enables themselves. The idle case of the power target
 begins when the index clear after reset ends, with logging enabled and with ``miss_valid``,
-``fill_valid`` and ``reg_req`` low. In that case the enable of every gate in the table above must
-stay low. The four-state check (``make xcheck``) reads the enables inside the design through 300
+``fill_valid`` and ``reg_req`` low, while the miss word, the fill tag and data and the register
+request fields may change in every cycle. In that case the enable of every gate in the table
+above must stay low. The four-state check (``make xcheck``) reads the enables inside the design through 300
 such cycles.
 
 Clock tree
@@ -464,9 +496,10 @@ at the registers' centre, about 75 um away, so a buffer beside the pin drives th
 root. The unit gates stand beside the root and take their clock from a buffer of their own, fed
 from the pin buffer, so that a unit gate sees its clock two buffers after the pin. The deepest
 branches pass a unit gate and then one of the gates that synthesis adds for groups of registers
-with a common enable, and these set the insertion delay. The ungated registers, the fill
-capture gates and the SRAM branches are padded with delay buffers to meet the mean, and every
-branch is centred on the mean within 10 ps at SS.
+with a common enable, and these set the insertion delay. The fill capture gates hang from a
+buffer of their own beside the root, apart from the ungated registers' branches. The ungated
+registers, the fill capture gates and the SRAM branches are padded with delay buffers to meet
+the mean, and every branch is centred on the mean within 10 ps at SS.
 
 A shorter tree is worth having because every gate enable loses the time between the gate's own
 clock and the registers' clock, and because 5% of on-chip variation acts on the whole unshared
