@@ -7,7 +7,7 @@ from working the overlapping-streams case through the replay rules.
 
 Every bench run named below exists, and ``signoff run signoff/ipf.toml --only design,bench``
 passes all eleven. The workload run measures 1.0 lines a cycle at a fill latency of 28 cycles,
-and the latency run 6 cycles from fill to record and 7 cycles from miss to prefetch. Only
+and the latency run 6 cycles from fill to record and at most 8 cycles from miss to prefetch. Only
 finding 10 is still open, because the clock tree does not yet take the log bank clocks early
 enough.
 

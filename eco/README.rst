@@ -244,3 +244,8 @@ own checks                   XCHECK PASS in 1,274 cycles with 22 of 22 gates shu
 hand-off views               every view written into ``build/handoff/ipf_eco/``
                              (doc/integration.rst, section "Late change")
 ===========================  ====================================================================
+
+Release 1.2 applies the same change to the frozen design of the repaired RTL, with the patch carried onto the
+repaired files (runs/release12_signoff.rst): 198 cells added (188 of the change, 18 of them scan flops, and 10
+hold cells), none removed, resized or moved, 0.51% of the signed-off database's 38,690 placed cells, 359 nets
+routed again, setup +26.4 ps at SS and hold +8.1 ps at FF, and ``SIGNOFF PASS ipf_eco: 29 passed``.

@@ -9,7 +9,9 @@ figures on the final database (eco7 is the seventh whole run, whose database is 
 and late7 is sign-off's figures on the late change's ECO database of the same run, whose placed-cell count is sign-off's own
 and lower than the flow's count of the same cells. Rows ending in 11 are release 1.1's: cts11 is the tree stage of its
 trials, and the rows ending in 11a to 11e its first to fifth builds, 11r its release run, whose route rows give the ECO stage's reading
-of the extracted routed wires and whose eco rows give sign-off's figures. Slack before the clock
+of the extracted routed wires and whose eco rows give sign-off's figures. Rows ending in 12 are release 1.2's in the same way,
+12a and 12b its two development builds, whose final rows are the flow's final stage, one corner a session, and 12r its release run,
+whose database is bit for bit 12b's. Slack before the clock
 tree is with ideal
 clocks. Cell area is from the standard-cell Liberty, so areas are estimates
 that rest on the abstract SRAM models for the macros.
@@ -65,4 +67,17 @@ grt11r    global route     +13.6   0          +0.2 (FF)  0           not run   4
 route11r  detailed route   +35.5   0          -7.0 FF    0           0         45228  53.0%                        release11_signoff
 eco11r    ECO, signoff     +35.2   0          +8.0 (FF)  n/a         0         38870  53.0%                        release11_signoff
 late11r   late change      +35.3   0          +8.0 (FF)  n/a         0         39083  53.1%                        release11_signoff
+cts12a    clock tree       +28.0   0          +2.3 (FF)  not run     not run   45405  53.0%                        release12_build
+grt12a    global route     -22.2   n/a        -7.5 (FF)  0           not run   45434  53.0%                        release12_build
+route12a  detailed route   -11.2   n/a        -5.4 FF    0           0         45434  53.0%                        release12_build
+final12a  final, flow      +7.4    0          +8.1 (FF)  n/a         0         n/a    n/a                          release12_build
+cts12b    clock tree       +32.1   0          -2.7 (FF)  not run     not run   45001  52.9%                        release12_build
+grt12b    global route     +8.3    0          -4.3 (FF)  0           not run   45039  52.9%                        release12_build
+route12b  detailed route   +26.3   0          -4.7 FF    0           0         45039  52.9%                        release12_build
+final12b  final, flow      +26.4   0          +8.1 (FF)  n/a         0         n/a    n/a                          release12_build
+cts12r    clock tree       +32.1   0          -2.7 (FF)  not run     not run   45001  52.9%                        release12_signoff
+grt12r    global route     +8.3    0          -4.3 (FF)  0           not run   45039  52.9%                        release12_signoff
+route12r  detailed route   +26.3   0          -4.7 FF    0           0         45039  52.9%                        release12_signoff
+eco12r    ECO, signoff     +26.4   0          +8.1 (FF)  n/a         0         38690  52.97%                       release12_signoff
+late12r   late change      +26.4   0          +8.1 (FF)  n/a         0         38888  53.03%                       release12_signoff
 ========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============

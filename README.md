@@ -32,6 +32,18 @@ procedures without dummy loads (runs/cts_fourth.rst), the scan chains ordered ag
 (runs/eco_incremental.rst), and a final stage that times each corner in a session of its own (runs/final_timer.rst).
 The builds that led to it are in runs/release11_build.rst. Release 1.0 stays buildable from its own commit, as above.
 
+**Release 1.2** is the build of commit `2cc0c5f`: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+beside the locked limits read `SIGNOFF PASS` for `ipf` and for `ipf_eco`, with every own check passing on both and
+the views of both written, and `signoff run --release` passed for both on the same build (runs/release12_signoff.rst).
+It changes the RTL after freeze, for two failing tests. Replay now reads every stream from one request register, so a
+new stream reads in the cycle after its start whenever the candidate queue has room, and the miss word and the
+register request fields load only with a transfer, so the idle case holds with the data buses moving. The frozen
+design is built again from synthesis, with a clock tree that stands the two new capture gates beside the root and
+gives the fill gates a buffer of their own (runs/release12_build.rst), and the late change is applied again as an
+ECO on its database, its patch carried onto the repaired files. The outline, pins, pin order, macro placement,
+power grid, constraints and limits are those of releases 1.0 and 1.1. Release 1.1 stays buildable from `1cb48c9`
+(or `9267bd1`, which adds only records and documents), and its views are replaced by 1.2's.
+
 ![Routed Voltri-IPF, signed-off final database of the frozen design: log banks (blue) flush east with gaps between stacked banks, index pair (orange) north, reorder buffer (green) centre west, cells shaded by density, pins in red](runs/layout_final.png)
 ![The same with the late change, signed-off ECO database: the ECO's 188 cells in magenta north-west of the reorder macros](runs/layout_eco.png)
 
@@ -129,6 +141,46 @@ release 1.1's final database writes the pin and strap tables of doc/integration.
 ![Release 1.1: the frozen design's final database of the whole run, drawn as release 1.0's above](runs/layout_release11.png)
 ![Its clock tree: pin and root buffers black, gates purple, branch buffers blue, SRAM branches teal, delay buffers orange, leaf buffers green with thin lines to their registers](runs/clock_tree_release11.png)
 
+### Release 1.2
+
+Figures come from the whole run of commit `2cc0c5f` (runs/release12_signoff.rst): one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout beside the locked limits, and the two release runs on the same build.
+runs/signoff.csv holds both records. The bars are the requirements' limits and, for the clock tree and closure, the
+bars of release 1.1's plan, kept for this release. Paths through the SRAMs, power, IR drop and every area rest on
+the abstract SRAM models, so those figures are estimates.
+
+| target | bar | release 1.1 | release 1.2, frozen design (`ipf`) | release 1.2, late change (`ipf_eco`) | check |
+|---|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | PASS, both | PASS, 28 checks; release run PASS, 30 checks, faults 7 of 7 caught | PASS, 29 checks; release run PASS, 31 checks, faults 3 of 3 caught | `make signoff`, `signoff run --release` |
+| miss to first prefetch on an index hit | at most 9 cycles | 7 on the cases of its time; 11 on the cases of this release | 8: 7 for four streams started in consecutive cycles and with three other streams replaying, 8 for every stream when log writes meet first reads | 8 | bench `+test=latency` |
+| replay throughput at 28-cycle fill latency | at least 0.9 lines a cycle | 0.999; 0.902 at `TRACKER_DEPTH` 28 | 0.999; 0.902 at `TRACKER_DEPTH` 28 | 0.999 | bench `+test=workload`, `make bench-depth28` |
+| fill to BTB record, nothing outstanding | at most 8 cycles | 6 | 6 | 6 | bench `+test=latency` |
+| idle power against full load, data buses moving between transfers | at most 15% | not measured so (4.84% with the buses held at zero) | 7.62% (1.072 against 14.060 mW) | 7.63% | `make idle-power` |
+| setup at SS | at least +20 ps (limit 0) | +35.2 ps | +26.4 ps (`hit_pointer` to a stream pointer through a new stream's launch) | +26.4 ps | signoff slack |
+| hold at FF, TT, SS, both modes | at least +5 ps at FF (limit 0) | +8.0, +12.8, +17.0 ps | +8.1, +13.8, +21.3 ps | +8.1, +13.8, +21.3 ps | signoff slack, final stage |
+| clock buffers, delay buffers included | at most 600 | 599 | 590 | 590 | `make clock-tree` |
+| dummy loads | none | 0 | 0 | 0 | `make clock-tree` |
+| hold cells on the final database | at most 1,500 | 1,462 | 1,294 | 1,304 | `make clock-tree` |
+| mean insertion delay at SS, TT, FF | at most 340, 255, 210 ps | 332.3, 245.1, 196.4 ps | 318.9, 233.6, 186.2 ps | 319.0, 233.7, 186.3 ps | `make clock-insertion` |
+| port register skew | 55.6 ps | 31.4 ps | 26.8 ps | 26.9 ps | signoff clocks, `make port-skew` |
+| register clock pin slew at TT | at most 55 ps (60 the limit) | 53.3 ps | 53.8 ps | 53.8 ps | signoff clocks |
+| SRAM clock lead over its drivers at FF, tree stage | at least 40 ps for all 22 | 62.7 to 74.3 ps | 57.8 to 72.3 ps | the frozen design's | runs/release12_signoff.rst |
+| clock power on the workload | for the record | 2.64 mW | 2.51 mW (the tree's 687 buffers and gates, estimate) | n/a | signoff power |
+| total power on the workload | for the record | 127.29 mW | 126.63 mW (estimate) | 126.68 mW | signoff power |
+| static IR drop | at most 3% | 2.51% | 2.52% | 2.52% | signoff ir |
+| synthesized cells | at most 72,000 | 35,980 | 36,004 | 35,827 (patched RTL) | signoff size |
+| placed cells, standard-cell area | for the record | 38,870, 5,762.5 um2 | 38,690, 5,735.9 um2 (367,098 um2 for 64 copies) | 38,888, 5,760.6 um2 | signoff placement |
+| late change | under 2% of cells changed, at most 831 nets rerouted | 206 cells added, 378 nets | n/a | 198 cells added (188 of the change, 10 hold cells), none removed, resized or moved (0.51%), 359 nets rerouted | signoff goals, frozen |
+| scan shift, four-state check | every bit out right; PASS | PASS | 0 errors; XCHECK PASS in 907 cycles, 24 of 24 gates shut | 0 errors; XCHECK PASS in 1,274 cycles | `make scan-check`, `make xcheck` |
+| SLVT share, utilization | at most 32%; for the record | 7.84%, 53.04% | 8.41%, 52.97% | 8.54%, 53.03% | `make vt-check`, `make utilization-check` |
+| hand-off views | every view written and read back | PASS | PASS, build/handoff/ipf | PASS, build/handoff/ipf_eco | `make handoff` |
+
+The 0.902 lines a cycle at `TRACKER_DEPTH` 28 is the depth's own bound, 28 / 31 = 0.903, and release 1.1's RTL
+reads the same on this case. The depth-28 case does not tell the two releases apart.
+
+![Release 1.2: the frozen design's final database of the whole run, drawn as release 1.0's above](runs/layout_release12.png)
+![Its clock tree, coloured by role as release 1.1's: the fill gates now hang from a buffer of their own beside the root](runs/clock_tree_release12.png)
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from
@@ -141,28 +193,31 @@ Verilator, Icarus Verilog, KLayout, Python 3, GNU make, GNU patch, the OpenROAD 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks in signoff (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the four-state check with its two fault cases |
+| `make ci` | the test command: the testbench at `TRACKER_DEPTH` 28 (`make bench-depth28`), function checks in signoff (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the four-state check with its two fault cases |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the frozen design's flow stages, each saving its database under build/ipf/ and rerun only when the content of its inputs changes; `cts` builds the tree, orders the scan chains again on it and repairs setup and hold, `eco` repairs the routed database on its extracted wires and routes only the nets it changed, then repairs hold once more on the new wires, and `final` times the extracted final database one corner a session, as sign-off does |
 | `make late-eco` | the late change as an ECO on the frozen design's final database, into build/late/ipf/: the patched RTL synthesized as the reference, the change mapped, inserted by query, placed with every signed-off cell locked, spliced into the scan chains, repaired and routed, then the final stage and the GDS (eco/README.rst) |
 | `make signoff` | both designs from the committed files, then `signoff run` of each, the project's own checks on each and the hand-off views of each, with a summary in build/signoff/summary.txt; `SIGNOFF_ARGS=--record` renews runs/signoff.csv. A release run is apart: `signoff run signoff/ipf.toml --release` and the same with `signoff/ipf_eco.toml` |
 | `make handoff` | the views that chip integration needs, for both designs, into build/handoff/ipf/ and build/handoff/ipf_eco/: GDS, abstract, Liberty models, netlists, SPEF and stand-alone SDC for each corner, timing and IR drop reports (doc/integration.rst); `handoff-frozen` and `handoff-eco` write one each, and `make handoff-sdc-fault` and `make handoff-views-fault` show its checks failing on bad views |
 | `make own-checks`, `make eco-own-checks` | scan shift through every chain (which also fails on a flip-flop without scan), idle power, SLVT share, utilization, port register skew, clock insertion delay, and clock buffers, dummy loads and hold cells (`make clock-tree`), on the frozen design's or the late change's final database |
+| `make bench-depth28` | the testbench built with `TRACKER_DEPTH` 28, the bottom of its range, running `+test=depth28`: sustained replay at a fill latency of exactly 28 cycles must give at least 0.9 lines a cycle; sign-off's bench instantiates the design as it stands, at 48 |
 | `make own-checks-faults` | each own check run on its bad input in tests/cases/, which it must fail; the sign-off configurations list the same as `[[fault]]`s for release runs |
 | `make xcheck`, `make eco-xcheck` | four-state Icarus run from power-on: no control output unknown after reset, and every unit gate shut while the block is idle, on the frozen or the patched RTL |
 | `make clock-picture` | the clock tree of build/ipf/cts/ipf.odb drawn into build/ipf/cts/clock_tree.png over the faint outline and macros: each clock buffer and gate is a dot coloured by its level below `clk` (`CLOCK_COLOUR=kind` colours it by role instead), leaf nets are thin lines to the register and SRAM clock pins, upper nets thick ones, and dummy loads are crosses; `make clock-picture-fault` shows it refusing the placed database, which holds no tree |
 | `make model` | the two Murphi models of the tracker and reorder protocol (outside CI) |
 | `make eco-source`, `eco-function`, `eco-model` | the late change's patch applied to a copy under build/late/src, its function checks in signoff with signoff/ipf_eco.toml, and its pipeline model (eco/README.rst) |
 
-`make ci` takes about 10 minutes on 15 cores. `make signoff` took 4 hours 11 minutes from a clean checkout in release
+`make ci` takes about 11 minutes on 15 cores. `make signoff` took 4 hours 11 minutes from a clean checkout in release
 1.0's seventh run: 1 hour 55 minutes to the frozen design's GDS, 1 hour 18 minutes for the late change's ECO (beside a
 release run), and 1 hour for the two sign-off runs, the own checks and the views. Release 1.1's whole run took
 1 hour 49 minutes from an empty build folder to the end of `make signoff`, and its release runs about 15 minutes each.
+Release 1.2's took 1 hour 58 minutes, and its two release runs 45 minutes side by side.
 
 ## Status
 
 RTL freeze is declared at commit `95abb4d`. From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. The late change is not an RTL change of the frozen design: it is a patch in eco/
-that `make eco-source` applies to a copy.
+that `make eco-source` applies to a copy. Release 1.2's RTL change (commit `f34ee95`) names the latency run's
+failing cases and the idle run with moving data as its reasons.
 
 Release 1.0, closed:
 
@@ -228,6 +283,35 @@ Release 1.1, open:
   extracted final database.
 - The DRT-1231 rounds of the ECO router have not met a real stop in any release 1.1 build.
 - Clock buffers (599 against 600) and hold cells (1,462 and 1,487 against 1,500) meet their bars with little room.
+- `mk/late_eco.mk` repeats the ECO stage's extraction, hold pass and route lines from the Makefile.
+
+Release 1.2, closed (runs/release12_signoff.rst):
+
+- `SIGNOFF PASS ipf` and `SIGNOFF PASS ipf_eco` from one `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+  `2cc0c5f` beside the locked limits, with signoff/pending empty, every own check passing on both and every hand-off
+  view written for both, and `signoff run --release` passing for both on the same build (faults 7 of 7 and 3 of 3).
+- RTL change after freeze, for two failing tests of the testbench. A new stream reads in the cycle after its start
+  whenever the candidate queue has room: four streams started in consecutive cycles read 7 cycles from miss to
+  prefetch (8 before), and streams whose first reads meet log writes read 8 (up to 11 before). The miss word and the
+  register request fields load only with a transfer, and idle power reads 7.62% with the data buses moving between
+  transfers, which the idle run now does.
+- The testbench times new streams started back to back and against log writes in `+test=latency`, and runs at
+  `TRACKER_DEPTH` 28 in `make bench-depth28`, which `make ci` runs.
+- The clock tree keeps the two new capture gates beside the root and gives the fill gates a buffer of their own
+  (runs/release12_build.rst): 590 clock buffers, 1,294 hold cells, port register skew 26.8 ps.
+- The ECO router met DRT-1231 in this run and routed on its second attempt with the stopped pin's net taken up.
+- The late change's patch is carried onto the repaired RTL, testbench and documents, and applies with no offset or
+  fuzz.
+
+Release 1.2, open:
+
+- doc/integration.rst: as for release 1.1, the figures of its text are still those of release 1.0's seventh run;
+  the views themselves are release 1.2's (build/handoff/).
+- The SRAM clock leads are measured at the tree stage only (57.8 ps at least), on estimated wires.
+- Setup at SS is +26.4 ps, against +35.2 in release 1.1, on the launch of a new stream (`hit_pointer` to a stream
+  pointer); the first build of the repaired RTL read +7.4 ps on the same logic from `log_head`.
+- The depth-28 case reads 0.902 lines a cycle on release 1.1's RTL too, so it does not fail on the RTL before the
+  repair, as the other two new cases do.
 - `mk/late_eco.mk` repeats the ECO stage's extraction, hold pass and route lines from the Makefile.
 
 The block is flat, so the flat timing check across a hierarchy does not apply.
