@@ -17,10 +17,10 @@ MODEL_MUTANTS := \
   pipeline:BYPASS_WAITS_FOR_READ:false \
   pipeline:ROOM_FROM_NEXT_COUNT:false
 
-.PHONY: model model-mutants
+.PHONY: model model-mutants first-reads
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
-model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass) model-mutants
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass) model-mutants first-reads
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -63,3 +63,13 @@ model-mutants: $(MODEL_NAMES:%=$(MODEL_SOURCE)/%.m) | $(MODEL_BUILD)
 	  fi; \
 	  echo "model:   caught: $$(grep -A2 'error trace for' $$base.log | tail -1 | sed 's/^[[:space:]]*//')"; \
 	done
+
+# Search the replay first-read order: four starts while first reads wait must read within three
+# cycles, and a fifth must be seen to need four
+first-reads:
+	python3 $(MODEL_SOURCE)/first_reads.py --starts 4 --limit 3
+	@echo "model: five starts must exceed three cycles"
+	@if python3 $(MODEL_SOURCE)/first_reads.py --starts 5 --limit 3; then \
+	  echo "model: five starts read within three cycles, the search is not telling"; exit 1; \
+	fi
+	python3 $(MODEL_SOURCE)/first_reads.py --starts 5 --limit 4

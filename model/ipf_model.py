@@ -254,6 +254,7 @@ class Stream:
         self.pointer = 0
         self.remain = 0
         self.fresh = False
+        self.order = 0
 
     def end_offset(self):
         return (self.pointer + self.remain - self.base) % LOG_ENTRIES
@@ -287,6 +288,7 @@ class Model:
         self.index.clear()
         self.streams = [Stream() for _ in range(STREAMS)]
         self.last_read = STREAMS - 1
+        self.starts_seen = 0
         self.pending_starts = []
         self.candidates = []
         self.tracker = [None] * self.tracker_depth
@@ -362,6 +364,8 @@ class Model:
                     read_offset = (stream.pointer - stream.base) % LOG_ENTRIES
                     if offset > read_offset:
                         read_offset = offset
+                        self.starts_seen += 1
+                        stream.order = self.starts_seen
                     end = max(end, offset + span)
                     stream.pointer = (stream.base + read_offset) % LOG_ENTRIES
                     stream.remain = end - read_offset
@@ -375,6 +379,8 @@ class Model:
                 stream.pointer = start
                 stream.remain = span
                 stream.fresh = True
+                self.starts_seen += 1
+                stream.order = self.starts_seen
                 self.count("streams")
                 self.note("stream %d starts, %r" % (s, stream))
                 return "started %d" % s
@@ -389,11 +395,12 @@ class Model:
     def active_streams(self):
         return [s for s in range(STREAMS) if self.streams[s].valid]
 
-    # Pick the next stream to read: the lowest stream still waiting for its first read, then round robin
+    # Pick the next stream to read: the earliest start still waiting for its first read, then round robin
+    # Log writes can reorder first reads by a cycle or two in the RTL, which this model does not time.
     def arbitrate(self):
-        for s in range(STREAMS):
-            if self.streams[s].valid and self.streams[s].fresh:
-                return s
+        waiting = [s for s in range(STREAMS) if self.streams[s].valid and self.streams[s].fresh]
+        if waiting:
+            return min(waiting, key=lambda s: self.streams[s].order)
         for step in range(1, STREAMS + 1):
             s = (self.last_read + step) % STREAMS
             if self.streams[s].valid:
@@ -816,9 +823,21 @@ def case_streams(test):
     test.check("hits outside every stream start new ones", model.active_streams() == [0, 1, 2, 3], model.streams)
     model.miss(pack_entry(KIND_BOTH, lines[50], 0, 0))
     test.check("hit with all four streams busy starts nothing", model.start() == "busy" and model.counters["streams"] == 4)
-    test.check("streams waiting for their first read go lowest first", model.arbitrate() == 1)
+    test.check("streams waiting for their first read go in start order", model.arbitrate() == 1)
     model.read()
     test.check("the next waiting stream reads after it", model.arbitrate() == 2)
+
+    model = Model()
+    model.reg_write(REG_CONTROL, 1 | 2 | (1 << 8))
+    lines = [0xD00 + k for k in range(40)]
+    prime_log(model, lines)
+    for offset in (0, 10, 20):
+        model.miss(pack_entry(KIND_BOTH, lines[offset], 0, 0))
+        model.start()
+    model.read(0)
+    model.miss(pack_entry(KIND_BOTH, lines[30], 0, 0))
+    model.start()
+    test.check("a stream started later waits behind earlier starts", model.arbitrate() == 1 and model.streams[0].fresh)
 
     model = Model()
     model.reg_write(REG_CONTROL, 1 | (32 << 8))

@@ -161,25 +161,26 @@ module ipf #(
   logic        candidate_take;
 
   replay replay (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .replay_enable   (replay_enable),
-    .replay_length   (replay_length),
-    .hit_valid       (hit_valid),
-    .hit_pointer     (hit_pointer),
-    .log_head        (log_head),
-    .write_valid     (write_valid),
-    .write_pointer   (write_pointer),
-    .read_active     (read_active),
-    .read_valid      (read_valid),
-    .read_pointer    (read_pointer),
-    .read_data       (read_data),
-    .candidate_valid (candidate_valid),
-    .candidate_entry (candidate_entry),
-    .candidate_take  (candidate_take),
-    .event_stream    (event_stream),
-    .stream_active   (stream_active)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .replay_enable    (replay_enable),
+    .replay_length    (replay_length),
+    .hit_valid        (hit_valid),
+    .hit_pointer      (hit_pointer),
+    .log_head         (log_head),
+    .next_write_valid (lookup_valid),
+    .write_valid      (write_valid),
+    .write_pointer    (write_pointer),
+    .read_active      (read_active),
+    .read_valid       (read_valid),
+    .read_pointer     (read_pointer),
+    .read_data        (read_data),
+    .candidate_valid  (candidate_valid),
+    .candidate_entry  (candidate_entry),
+    .candidate_take   (candidate_take),
+    .event_stream     (event_stream),
+    .stream_active    (stream_active)
   );
 
   // Fill capture
