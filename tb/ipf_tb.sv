@@ -81,6 +81,7 @@ module ipf_tb;
   int errors = 0;
   bit finished = 1'b0;
   logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] plan_state = 64'h2545_F491_4F6C_DD1D;
 
   // Log and index models
   logic [63:0] history [$];
@@ -201,6 +202,14 @@ module ipf_tb;
     logic [63:0] value;
     value = random64();
     return int'(value[62:32] % 31'(range));
+  endfunction
+
+  // Draw from the plan generator, which the cycle loop never touches
+  function automatic int plan_random(int range);
+    plan_state ^= plan_state << 13;
+    plan_state ^= plan_state >> 7;
+    plan_state ^= plan_state << 17;
+    return int'(plan_state[62:32] % 31'(range));
   endfunction
 
   function automatic logic [511:0] random_wide();
@@ -1071,17 +1080,18 @@ module ipf_tb;
     if (worst > limit) fail($sformatf("miss to prefetch %0d cycles, over %0d", worst, limit));
   endtask
 
-  // Log a head line and 40 fresh lines
+  // Log a head line and a run of fresh lines, 40 unless told
   // The fresh sets start at the other parity from the head's set, so consecutive lines alternate
-  // index macros and every miss is taken in the cycle it is offered.
+  // index macros and every miss is taken in the cycle it is offered. An offset that is a multiple
+  // of 512 gives new lines in the same sets.
   task automatic log_history(int region, int number, int head_set, output logic [41:0] head,
-                             output logic [41:0] first);
+                             output logic [41:0] first, input int count = 40, input int offset = 0);
     int base;
-    base = 128 + 48 * number + ((head_set % 2 == 0) ? 1 : 0);
-    head = make_line(region, head_set);
+    base = offset + 128 + 48 * number + ((head_set % 2 == 0) ? 1 : 0);
+    head = make_line(region, offset + head_set);
     first = make_line(region, base);
     log_miss(head);
-    for (int i = 0; i < 40; i++) log_miss(make_line(region, base + i));
+    for (int i = 0; i < count; i++) log_miss(make_line(region, base + i));
   endtask
 
   // Log filler lines in sets 400 to 499
@@ -1128,7 +1138,6 @@ module ipf_tb;
                                     logic [41:0] after [$], output int latency [$]);
     longint start;
     int hits;
-    bit waiting;
     foreach (firsts[k]) first_offer[firsts[k]] = -1;
     hits = model_hits;
     foreach (heads[k]) log_miss(heads[k]);
@@ -1141,8 +1150,13 @@ module ipf_tb;
     end
     if (model_hits - hits != heads.size())
       fail($sformatf("%s: %0d of %0d head misses hit the bench index model", label, model_hits - hits, heads.size()));
+    wait_first_requests(label, start, heads, firsts, latency);
+  endtask
 
-    // Wait for every stream's first line
+  // Wait for every stream's first line and report each stream's miss to first request
+  task automatic wait_first_requests(string label, longint start, logic [41:0] heads [$], logic [41:0] firsts [$],
+                                     output int latency [$]);
+    bit waiting;
     waiting = 1'b1;
     while (waiting) begin
       waiting = 1'b0;
@@ -1254,6 +1268,266 @@ module ipf_tb;
     stream_case_end(4);
   endtask
 
+  // Log a history for each head, padded so that its first entry lies offsets[k] banks after the
+  // position of the first timed miss
+  // The padding is computed from the log model, so the placement holds whatever was logged
+  // before. A negative offset leaves that history where it falls.
+  task automatic place_histories(int region, int offset, int count, int head_sets [$], int offsets [$],
+                                 output logic [41:0] heads [$], output logic [41:0] firsts [$],
+                                 output int head_position);
+    logic [41:0] head;
+    logic [41:0] first;
+    int anchor;
+    heads.delete();
+    firsts.delete();
+    anchor = -1;
+    foreach (offsets[k]) begin
+      if (anchor >= 0 && offsets[k] >= 0)
+        log_filler(region, log_bank(last_position(firsts[anchor]) - offsets[anchor] + offsets[k] - 1 - logged));
+      log_history(region, k, head_sets[k], head, first, count, offset);
+      wait_misses();
+      wait_cycles(4);
+      heads.push_back(head);
+      firsts.push_back(first);
+      if (anchor < 0 && offsets[k] >= 0) anchor = k;
+    end
+
+    // Pad up to the first timed miss
+    log_filler(region, log_bank(last_position(firsts[anchor]) - offsets[anchor] - logged));
+    head_position = logged;
+
+    // Check every first entry's bank
+    foreach (offsets[k]) begin
+      if (offsets[k] >= 0 && log_bank(last_position(firsts[k]) - head_position) != offsets[k])
+        fail($sformatf("stream %0d first entry %0d lies %0d banks after position %0d, expected %0d", k,
+                       last_position(firsts[k]), log_bank(last_position(firsts[k]) - head_position),
+                       head_position, offsets[k]));
+    end
+  endtask
+
+  // Check the first miss's position and every stream's latency
+  task automatic check_stream_case(string label, logic [41:0] first_miss, int head_position, int latency [$],
+                                   output int worst);
+    if (last_position(first_miss) != head_position)
+      fail($sformatf("%s: first miss logged at %0d, expected %0d", label, last_position(first_miss), head_position));
+    worst = 0;
+    foreach (latency[k]) begin
+      if (latency[k] > worst) worst = latency[k];
+      if (latency[k] > 9)
+        fail($sformatf("%s: stream %0d miss to first prefetch %0d cycles, over 9", label, k, latency[k]));
+    end
+  endtask
+
+  // Heads in consecutive cycles over placed histories, then fresh lines
+  // Head k goes to set 64 + k and the fresh lines to the sets after the last head's. A negative
+  // offset marks a hit that finds every stream busy, whose stream is not timed.
+  task automatic stream_starts_placed(string label, int region, int count, int offsets [$], int fresh,
+                                      output int worst);
+    int head_sets [$];
+    logic [41:0] heads [$];
+    logic [41:0] firsts [$];
+    logic [41:0] after [$];
+    int latency [$];
+    int head_position;
+    stream_case_begin();
+
+    // Place the histories
+    foreach (offsets[k]) head_sets.push_back(64 + k);
+    place_histories(region, 0, count, head_sets, offsets, heads, firsts, head_position);
+    $display("%s: first entries %0d, %0d, %0d and %0d, hits from position %0d", label, last_position(firsts[0]),
+             last_position(firsts[1]), last_position(firsts[2]), last_position(firsts[3]), head_position);
+    wait_cycles(10);
+
+    // Time the streams
+    for (int k = offsets.size() - 1; k >= 0; k--) if (offsets[k] < 0) firsts.delete(k);
+    for (int i = 0; i < fresh; i++) after.push_back(make_line(region, 2048 + 64 + offsets.size() + i));
+    time_stream_starts(label, heads, firsts, after, latency);
+    check_stream_case(label, heads[0], head_position, latency, worst);
+    stream_case_end(firsts.size());
+  endtask
+
+  // Four heads over histories of 34 entries, then ten fresh lines
+  // The first entries lie two banks apart from the third hit's bank on, so the log writes of
+  // every second cycle meet them in turn.
+  task automatic stream_starts_alternate_writes(output int worst);
+    $display("four streams whose first entries meet the log writes of every second cycle");
+    stream_starts_placed("alternate writes", 12, 33, '{2, 4, 6, 8}, 10, worst);
+  endtask
+
+  // Five heads, the fifth with every stream busy, then four fresh lines
+  // Streams 1 and 2 have their first entries in the bank of the fifth hit's log write, which comes
+  // within two cycles of both starts. Stream 0's lies in the third hit's bank and stream 3's in
+  // the third fresh line's.
+  task automatic stream_starts_shared_bank(output int worst);
+    $display("two waiting first reads in the bank of one log write");
+    stream_starts_placed("shared bank", 13, 40, '{2, 4, 4, 7, -1}, 4, worst);
+  endtask
+
+  // Five heads, the fifth with every stream busy, then four fresh lines
+  // The first entries lie in the banks of the third and fifth hits and of the first and third
+  // fresh lines, so the first fresh line's write comes while streams 1 to 3 may all still wait.
+  task automatic stream_starts_three_waiting(output int worst);
+    $display("a log write that meets three waiting first reads");
+    stream_starts_placed("three waiting", 14, 40, '{2, 4, 5, 7, -1}, 4, worst);
+  endtask
+
+  // Offer one slot of a schedule a cycle and time each stream from its head's miss
+  task automatic time_schedule(string label, bit slot_used [$], logic [41:0] slot_lines [$],
+                               logic [41:0] heads [$], logic [41:0] firsts [$], output int latency [$]);
+    longint start;
+    int first_slot;
+    int hits;
+    foreach (firsts[k]) first_offer[firsts[k]] = -1;
+    hits = model_hits;
+    foreach (slot_used[i]) begin
+      if (slot_used[i]) log_miss(slot_lines[i]);
+      tick();
+    end
+    wait_misses();
+
+    // Check each miss's cycle
+    first_slot = -1;
+    start = 0;
+    foreach (slot_used[i]) begin
+      if (!slot_used[i]) continue;
+      if (first_slot < 0) begin
+        first_slot = i;
+        start = miss_taken[slot_lines[i]];
+      end else if (miss_taken[slot_lines[i]] != start + i - first_slot) begin
+        fail($sformatf("%s: miss of slot %0d taken in cycle %0d, expected %0d", label, i, miss_taken[slot_lines[i]],
+                       start + i - first_slot));
+      end
+    end
+    if (model_hits - hits != heads.size())
+      fail($sformatf("%s: %0d of %0d head misses hit the bench index model", label, model_hits - hits, heads.size()));
+    wait_first_requests(label, start, heads, firsts, latency);
+  endtask
+
+  // Bursts of up to four starts among fresh misses, with idle gaps between bursts
+  // Three heads in four get their first entry in the bank of a log write just after their start,
+  // since only those make a first read wait. The plans use their own generator, so a seed gives
+  // the same bursts whatever the design's timing.
+  task automatic stream_starts_random(int bursts, output int worst);
+    bit slot_used [$];
+    logic [41:0] slot_lines [$];
+    int slot_position [$];
+    int head_slots [$];
+    int head_sets [$];
+    int offsets [$];
+    logic [41:0] heads [$];
+    logic [41:0] firsts [$];
+    logic [41:0] first_miss;
+    int latency [$];
+    int head_position;
+    int starts;
+    int spacing;
+    int target;
+    int offset;
+    int next;
+    int misses;
+    int burst_worst;
+    int streams;
+    string label;
+    string pattern;
+    string banks;
+    $display("%0d bursts of stream starts among fresh misses", bursts);
+    plan_state ^= 64'(seed) * 64'h0000_0100_0000_01B3;
+    stream_case_begin();
+    worst = 0;
+    streams = 0;
+    for (int b = 0; b < bursts; b++) begin
+      label = $sformatf("random burst %0d", b);
+      offset = 512 * (b + 1);
+
+      // Plan the starts
+      starts = (plan_random(4) != 0) ? 4 : 1 + plan_random(3);
+      head_slots.delete();
+      head_slots.push_back(plan_random(5));
+      for (int k = 1; k < starts; k++) begin
+        spacing = (plan_random(4) != 0) ? 1 : 2 + plan_random(2);
+        head_slots.push_back(head_slots[k - 1] + spacing);
+      end
+
+      // Fill the other slots
+      // Nine slots in ten get a fresh miss. Sets alternate parity from miss to miss, so every
+      // miss is taken in its slot.
+      slot_used.delete();
+      slot_lines.delete();
+      slot_position.delete();
+      head_sets.delete();
+      misses = 0;
+      next = 0;
+      for (int i = 0; i < head_slots[starts - 1] + 12; i++) begin
+        slot_position.push_back(misses);
+        if (next < starts && i == head_slots[next]) begin
+          head_sets.push_back(64 + 2 * next + misses % 2);
+          slot_used.push_back(1'b1);
+          slot_lines.push_back('0);
+          misses++;
+          next++;
+        end else if (plan_random(10) != 0) begin
+          slot_used.push_back(1'b1);
+          slot_lines.push_back(make_line(16, offset + 72 + 2 * i + misses % 2));
+          misses++;
+        end else begin
+          slot_used.push_back(1'b0);
+          slot_lines.push_back('0);
+        end
+      end
+
+      // Choose the first entries' banks
+      // A stream that starts in slot s meets the log writes of the misses of slots s + 2 on.
+      offsets.delete();
+      foreach (head_slots[k]) begin
+        target = head_slots[k] + 2 + plan_random(3);
+        if (plan_random(4) != 0 && target < slot_used.size() && slot_used[target])
+          offsets.push_back(slot_position[target] % 16);
+        else
+          offsets.push_back(plan_random(16));
+      end
+
+      // Place the histories
+      // The wait lets the last burst's index write-backs drain, since a head of the same set
+      // parity right after its last miss may be refused.
+      wait_cycles(4);
+      place_histories(16, offset, 33, head_sets, offsets, heads, firsts, head_position);
+      drain(20);
+      foreach (head_slots[k]) slot_lines[head_slots[k]] = heads[k];
+
+      // Find the first miss
+      foreach (slot_used[i]) begin
+        if (slot_used[i]) begin
+          first_miss = slot_lines[i];
+          break;
+        end
+      end
+
+      // Report the plan: H for a head, m for a fresh miss, a dot for an idle cycle
+      pattern = "";
+      next = 0;
+      foreach (slot_used[i]) begin
+        if (next < starts && i == head_slots[next]) begin
+          pattern = {pattern, "H"};
+          next++;
+        end else begin
+          pattern = {pattern, slot_used[i] ? "m" : "."};
+        end
+      end
+      banks = $sformatf("%0d", offsets[0]);
+      for (int k = 1; k < starts; k++) banks = $sformatf("%s %0d", banks, offsets[k]);
+      $display("%s: misses %s from position %0d, first entries %s banks after it", label, pattern, head_position,
+               banks);
+
+      // Time the streams
+      time_schedule(label, slot_used, slot_lines, heads, firsts, latency);
+      check_stream_case(label, first_miss, head_position, latency, burst_worst);
+      if (burst_worst > worst) worst = burst_worst;
+      streams += starts;
+    end
+    $display("random bursts: worst miss to first prefetch %0d cycles over %0d streams", worst, streams);
+    stream_case_end(streams);
+  endtask
+
   task automatic test_latency();
     int fill_worst;
     int miss_worst;
@@ -1264,6 +1538,14 @@ module ipf_tb;
     stream_starts_consecutive(case_worst);
     if (case_worst > miss_worst) miss_worst = case_worst;
     stream_starts_with_log_writes(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    stream_starts_alternate_writes(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    stream_starts_shared_bank(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    stream_starts_three_waiting(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    stream_starts_random(32, case_worst);
     if (case_worst > miss_worst) miss_worst = case_worst;
     $display("FIGURE fill_to_record_cycles %0d", fill_worst);
     $display("FIGURE miss_to_prefetch_cycles %0d", miss_worst);
@@ -2202,7 +2484,7 @@ module ipf_tb;
   end
 
   initial if (selected("latency")) begin
-    cycle_limit = 5000;
+    cycle_limit = 14000;
     test_latency();
     finish_run();
   end
