@@ -349,8 +349,8 @@ module replay (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       valid_next[s] = stream_valid_q[s];
-      fresh_next[s] = stream_fresh_q[s] & !choice[s];
-      late_next[s] = stream_fresh_q[s] & !choice[s];
+      fresh_next[s] = stream_fresh_q[s] & !grant[s];
+      late_next[s] = stream_fresh_q[s] & !grant[s];
       before_next[s] = stream_before_q[s];
       pointer_next[s] = stream_pointer_q[s];
       end_next[s] = stream_end_q[s];
