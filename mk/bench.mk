@@ -43,7 +43,7 @@ bench-depth28:
 	done
 	@printf '%s\n' "$$bench_clock_gate" >$(BENCH_OUT)/models/clock_gate_cell.sv
 	@echo "bench-depth28: compiling $(words $(BENCH_RTL)) design files and $(words $(BENCH_FILES)) bench files"
-	@verilator --binary --timing -j $(BENCH_JOBS) --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
+	@verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique -DIPF_TB_TRACKER_DEPTH=28 --top-module $(BENCH_TOP) \
 	  --Mdir $(BENCH_OUT)/obj -o bench $(BENCH_RAMS:%=$(BENCH_OUT)/models/%.v) \
 	  $(BENCH_OUT)/models/clock_gate_cell.sv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
