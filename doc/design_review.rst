@@ -7,7 +7,7 @@ from working the overlapping-streams case through the replay rules.
 
 Every bench run named below exists, and ``signoff run signoff/ipf.toml --only design,bench``
 passes all eleven. The workload run measures 1.0 lines a cycle at a fill latency of 28 cycles,
-and the latency run 6 cycles from fill to record and at most 8 cycles from miss to prefetch. Only
+and the latency run 6 cycles from fill to record and at most 9 cycles from miss to prefetch. Only
 finding 10 is still open, because the clock tree does not yet take the log bank clocks early
 enough.
 
@@ -61,13 +61,13 @@ enough.
      - Three streams replay and the round robin has just passed the fourth when a hit starts
        it, so the first prefetch comes in cycle 10, or 11 with a bank conflict.
      - medium
-     - A new stream's first read goes ahead of the round robin (7 cycles, 8 with a bank
-       conflict). Release 1.2 loads every read into one request register, a stream waiting for
-       its first read ahead of a new start and a new start ahead of the round robin, since with
-       a second register for first reads a round-robin read waited behind every first read and
-       held a queue place, and a fourth start in consecutive cycles read a cycle late, up to
-       11 cycles from miss to prefetch once first reads met log writes.
-     - ``+test=latency`` (four starts in consecutive cycles, first reads that meet log writes),
+     - A new stream's first read goes ahead of the round robin, and no read is loaded into the
+       bank of the next cycle's log write. First reads are ordered by the wait and by the bank
+       of the write after the next one, so each reads within three cycles of its start (7 to 9
+       cycles from miss to prefetch) while at most four streams start as first reads wait.
+     - ``+test=latency`` (four starts in consecutive cycles, first reads that meet log writes
+       of every second cycle, two first reads in the bank of one write, a write that meets three
+       waiting first reads, random bursts), ``make first-reads``,
        ``make bench-depth28`` (0.9 lines a cycle at ``TRACKER_DEPTH`` 28)
    * - 7
      - The record leaves in cycle 8 with no room for any extra stage.

@@ -298,8 +298,9 @@ Fill and allocation on one tag in one cycle
     the next cycle on.
 
 Log write and replay read on one bank
-    The write goes first and the read waits one cycle. The order of reads does not change, so a
-    stream that starts in that cycle reads after the retried read.
+    They never meet. Replay knows each log write a cycle ahead and loads no read into its bank,
+    so a stream whose next entry lies there reads in a later cycle, in the order given under
+    Replay streams in the specification.
 
 Index lookup and pending write-back on one set
     The lookup sees every earlier miss's update of the set, including write-backs still in the
@@ -356,6 +357,7 @@ miss to first prefetch                  cycles from the miss handshake to       
 
 The fill latency is counted from the cycle of the prefetch transfer to the cycle of
 ``fill_valid``. The design gives 6 cycles from fill to record when the filled row is the
-oldest and the output is free, 8 otherwise, and 7 cycles from miss to prefetch. Each log write
-that meets the bank of the stream's first read, or of the first read of an earlier stream that
-still waits, adds one cycle.
+oldest and the output is free, 8 otherwise. From miss to prefetch it gives 7 cycles, and at
+most 9 when log writes take the banks of first reads or earlier streams still wait for theirs,
+provided at most four streams start while first reads wait. A fifth start in that time, which
+needs a stream that ends soon after its first read, can take 10 cycles.

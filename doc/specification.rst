@@ -103,31 +103,48 @@ inside stream s when, measured from the stream's base, it lies before the stream
 A start that no active stream covers takes the lowest idle stream with base and pointer at S.
 If all four streams are busy, the hit starts nothing. A merge is not counted as a new stream.
 A merge does not cancel a read already chosen for the stream, so one entry before S can still
-be read, at most two cycles after the merge.
+be read, in the cycle after the merge.
 
 Each cycle replay makes at most one log read, from a request register that is loaded in the
-cycle before. The register is loaded when it is free (its read was made, or there was none) and
-the candidate queue has room: the four-entry queue, the read made in the previous cycle and the
-read in the register must together hold three entries or fewer. Each load chooses, in this
-order:
+cycle before and read in the next. The register is loaded when the candidate queue has room:
+the four-entry queue, the read made in the previous cycle and the read in the register must
+together hold three entries or fewer.
 
-#. a stream that started earlier and still waits for its first read, the lowest stream first
-#. a stream that starts in this cycle, so that it reads in the next cycle
+The log write of the next cycle is known when the register is loaded, because it is the miss in
+pipeline cycle 1, which writes the bank of the log head. No read is loaded into that bank, so a
+read never meets a log write. A stream whose entry lies there waits one cycle, since the next
+write goes to the next bank. Of the remaining streams, each load chooses in this order:
+
+#. a stream that has waited two cycles for its first read
+#. a stream waiting for its first read whose entry lies in the bank of the write after the next
+   one, which would block it in the following cycle
+#. a stream that starts in this cycle, if its first entry lies in that bank
+#. any other stream waiting for its first read
+#. a stream that starts in this cycle
 #. the next active stream in round-robin order, in ascending stream number, starting after the
    stream that was loaded last
 
-A log write to the bank of the read in the register goes first, and the read is made in the next
-cycle, ahead of any other. A stream that starts while the register holds such a read therefore
-reads one cycle later, after it. A retried read is never refused again, because the next write
-goes to the next bank. Replay may also leave a cycle without a read while a stream is active,
-when a log write refuses the read or the queue is full. The throughput under Performance in
-interface.rst bounds such cycles.
+Within each class the lowest stream goes first. The write after the next one goes to the head's
+bank plus one when a miss is in pipeline cycle 1, and to the head's bank otherwise. A hit that
+merges into a stream ahead of its pointer before the stream's first read starts that stream's
+wait again, as the first read is then the merging hit's. If the first read is loaded in the
+cycle of the merge, it is still made, and the merging hit's entries follow in the round robin.
+
+This order reads every new stream first at most three cycles after its start, as long as at most
+four streams start while first reads wait, counted from a cycle in which none waits. More starts
+in that time need a stream that ends soon after its first read (a short stream, or one that a log
+write laps), and a fifth start can then read first four cycles after its start. ``make
+first-reads`` (part of ``make model``) finds both figures by an exhaustive search of this order
+over every pattern of log writes, starts and merges, taking any stream of a class first.
+
+Replay may leave a cycle without a read while a stream is active, when every stream with entries
+left lies in the bank of the next log write or the queue is full. The throughput figure under
+Performance in the interface bounds such cycles.
 
 Each load advances the stream's pointer, and the stream ends when its pointer reaches its end.
 A stream is busy up to and including the cycle of its last log read. A stream also ends when a
-log write lands on its read pointer or on the read in the register, because that entry is no
-longer the one it was meant to replay. In the cycle of that log write the stream still takes a
-merge, which is lost.
+log write lands on its read pointer, because that entry is no longer the one it was meant to
+replay. In the cycle of that log write the stream still takes a merge, which is lost.
 
 Consider the log holding lines A, B, C, D, E, F, G from entry 100 onward. The core later misses
 A, B, C and D in four consecutive cycles and all four hit the index. Without the merge rule, four
@@ -187,11 +204,10 @@ Cycle  Stage
 
 A miss that waits in ``miss_in`` while the index write-back buffer is full enters cycle 1 when it
 leaves, at most three cycles after its handshake, and every later stage moves with it. A new
-stream reads ahead of the round robin, so other active streams add nothing. A log write to the
-bank being read in cycle 4 goes first and delays the read by one cycle, so ``prefetch_valid``
-rises in cycle 8. The same write delays by one cycle the first read of a stream that starts in
-cycle 4, so each log write that meets a first read adds one cycle to that stream and to each
-stream that starts while it waits. The target is 9 cycles.
+stream reads ahead of the round robin, so other active streams add nothing. When the log write
+of cycle 4 takes the bank of the stream's first entry, or earlier streams still wait for their
+first reads, the read moves to cycle 5 or 6 under the order given in `Replay streams`_, and
+``prefetch_valid`` rises in cycle 8 or 9. The target is 9 cycles.
 
 Cycle 0 is the cycle in which ``fill_valid`` is high. The path from fill to record is:
 

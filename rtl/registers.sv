@@ -45,8 +45,8 @@ module registers (
   localparam int COUNTERS = 7;
 
   // Sample the request and the event pulses
-  // The request fields load only with a request, from a gate of their own beside the port, so
-  // that data which the master changes between requests clocks nothing.
+  // The request fields load only with a request, through a clock gate of their own, so that
+  // data which the master changes between requests clocks nothing.
   logic                request_q;
   logic                blocked_q;
   logic                write_q;
