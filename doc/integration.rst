@@ -14,19 +14,12 @@ size, the worst slack of each mode and corner, the insertion delay without a dri
 The abstract and the models have been read back by OpenROAD only, and no chip-level flow has used
 them yet.
 
-Release 1.1 replaces release 1.0's views with its own, written by ``make signoff`` in release 1.1's
-whole run (build of commit 1cb48c9, "Release 1.1: whole sign-off from a clean checkout"): sign-off read
-``SIGNOFF PASS`` on both designs, also as release runs, with setup +35.2 ps at SS and hold +8.0 ps at FF on
-the frozen design. The pin and strap tables below are written from its final database and come out as they
-were for release 1.0. The other figures of this guide have not been renewed yet and are release 1.0's:
-
-The figures in this guide come from ``scripts/handoff.py``, the script of ``make handoff``, run by
-``make signoff`` in the seventh whole sign-off run (build of commit 3a3e271), described in "Whole
-sign-off from a clean checkout", section "Seventh run". The frozen design's final database there
-(sha256 ``2999362350122701``) is bit for bit that of the fifth and sixth runs. Sign-off read
-``SIGNOFF PASS`` on it, also as a release run, and the hand-off sessions time it as sign-off did,
-with setup +24.5 ps at SS and hold +4.6 ps at FF, +12.6 ps at TT and +11.2 ps at SS in both modes.
-The late change has views of its own, described in section "Late change" below.
+The views and figures in this guide are release 1.3's. They were written by ``make signoff`` in
+release 1.3's whole run, on the build of commit 1fb59fd described in "Release 1.3: whole sign-off
+from a clean checkout". Sign-off read ``SIGNOFF PASS`` on both designs. The frozen design's final
+database has sha256 ``940649dab275``, and the hand-off sessions time it as sign-off did, with
+setup +8.0 ps at SS and hold +8.0 ps at FF, +13.5 ps at TT and +15.6 ps at SS in both modes. The
+late change has views of its own, described in section "Late change" below.
 
 
 Views
@@ -35,13 +28,13 @@ Views
 ==========================  =============  ===========================================================
 File                        Size           Contents
 ==========================  =============  ===========================================================
-``ipf.gds``                 92 MB          layout, with the SRAMs as empty cells
+``ipf.gds``                 91 MB          layout, with the SRAMs as empty cells
 ``ipf.lef``                 155 kB         abstract: pins, supply straps, obstructions on M1 to M7
-``ipf.v``                   5.2 MB         netlist without taps and fill (43,170 instances)
-``ipf_physical.v``          39 MB          netlist of every cell with its supply pins (550,228
-                                           instances, 507,058 of them taps and fill)
+``ipf.v``                   4.7 MB         netlist without taps and fill (38,301 instances)
+``ipf_physical.v``          40 MB          netlist of every cell with its supply pins (567,660
+                                           instances, 529,359 of them taps and fill)
 ``liberty/ipf_SS.lib``      0.74 MB        timing model at SS, and the same at TT and FF
-``spef/ipf_SS.spef``        80 MB          parasitics, and the same at TT and FF
+``spef/ipf_SS.spef``        78 MB          parasitics, and the same at TT and FF
 ``sdc/ipf_func_SS.sdc``     4.7 kB         constraints of the functional mode at SS, and for each
                                            other mode and corner
 ``scan_chains.txt``         0.3 MB         flops of each scan chain in shift order
@@ -77,7 +70,7 @@ straps on M7 that run the full height of the core:
 
 .. begin generated supplies
 
-.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 c067f4464866); run it again rather than edit.
+.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 940649dab275); run it again rather than edit.
 
 ===  =====  ======  ============  ===========  ==========  ==========  ================
 Net  Layer  Straps  First x (um)  Last x (um)  Pitch (um)  Width (um)  y (um)
@@ -103,13 +96,11 @@ On the database named above the drop is sign-off's, against its limit of 3%:
 =======  ========  =========  ===========================
 Net      Drop (%)  Drop (mV)  Worst at
 =======  ========  =========  ===========================
-``VDD``  2.22      15.5       ``reorder.bank[2].ram.ram``
+``VDD``  2.21      15.4       ``reorder.bank[2].ram.ram``
 ``VSS``  2.52      17.6       ``reorder.bank[3].ram.ram``
 =======  ========  =========  ===========================
 
-The block draws 130.3 mW on the workload, 114.2 mW of it in the macros. On the database of the
-fourth run, whose drop sign-off read the same to 0.01%, the flow's own analysis gave 2.26% on
-``VDD`` and 2.55% on ``VSS``, from 24.3 mW in the cells and 117.7 mW in the macros.
+The block draws 126.7 mW on the workload, 114.2 mW of it in the macros.
 
 
 Clock
@@ -121,16 +112,16 @@ the ``clk`` pin, in the functional mode with no driver on the pin:
 ======  =========  =====  ========  =========================
 Corner  Mean (ps)  Least  Greatest  Mean with a BUFx4 driver
 ======  =========  =====  ========  =========================
-SS      300.2      273.7  339.6     321.5
-TT      225.9      206.0  261.8     239.2
-FF      184.8      165.3  218.9     194.0
+SS      287.1      258.6  337.1     313.9
+TT      213.3      193.5  252.0     229.9
+FF      171.4      153.7  203.1     183.3
 ======  =========  =====  ========  =========================
 
 These are the sessions that wrote the timing models, on the database named above. The last column
 comes from the sessions with the sign-off constraints, which put a ``BUFx4_ASAP7_75t_R`` on every
 input. Deliver the clock to the block's pin early by the mean insertion delay, so that its flops
-are clocked with the neighbours' registers. The pin loads the chip's clock net with 6.4 fF at SS
-and 6.9 fF at FF, as the timing models give it.
+are clocked with the neighbours' registers. The pin loads the chip's clock net with 8.7 fF at SS
+and 9.6 fF at FF, as the timing models give it.
 
 
 Timing views
@@ -138,7 +129,7 @@ Timing views
 
 The Liberty models are written by ``write_timing_model``, in one session for each corner, on the
 extracted parasitics and with the clock propagated. The insertion delay above is therefore inside
-every arc, which makes the hold constraints at the inputs large (up to 220 ps at SS). The models
+every arc, which makes the hold constraints at the inputs large (up to 226 ps at SS). The models
 hold the functional mode with ``scan_en`` at 0, so ``scan_en`` has no arcs. They carry no derate,
 because the tool writes them without one, so derate the block as a cell at the top. No driving
 cell was set on the ports, since the tool would count its delay into every arc.
@@ -189,11 +180,11 @@ Reset and scan
 --------------
 
 ``rst_n`` is synchronous and active low. Drive it from the core's reset logic beside the register
-port, from a register on ``clk``. The block registers it twice, and the first register sits 37 um
+port, from a register on ``clk``. The block registers it twice, and the first register sits 32 um
 in from the west edge. What the ports do around both edges of the reset is given in "Voltri-IPF
 interface", section "Reset".
 
-The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` through 917 or 918 flops each, in
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` through 915 or 916 flops each, in
 the order of ``scan_chains.txt``. Every scan flop passes its bit on inverted, because ASAP7 scan
 flops have only an inverted output. Shift at 100 MHz on ``clk`` with ``scan_en`` high, which also
 holds every SRAM enable low, and hold ``scan_en`` low in functional operation. The timing models give
@@ -209,7 +200,7 @@ The late change (a context filter at record release, counted in ``STATUS[31:16]`
 ECO on the frozen design's signed-off database, and it is signed off on its own
 (``signoff run signoff/ipf_eco.toml``). Its views are in ``build/handoff/ipf_eco/``, with the same
 files and names as the frozen design's. They come from the same run as the figures above, on the
-ECO database with sha256 ``3c643aed59f0``. Sign-off's ``frozen`` check found no change to the
+ECO database with sha256 ``a59c09a54c29``. Sign-off's ``frozen`` check found no change to the
 outline, the pins, the pin order, the placement of any signed-off cell or the clock tree other than
 the 18 new flops on its leaves, and ``scripts/pin_table.py`` writes the pin and strap tables of this
 guide unchanged from it. So a copy of either design places, connects and is fed alike, and the
@@ -221,32 +212,34 @@ What differs for chip integration:
   ``CONTEXT``, and software must write ``CONTEXT`` after every reset before it wants records, since
   the register is 0 after reset. The rules are in the late change's interface document (``make
   eco-source`` writes it to ``build/late/src/doc/interface.rst``), section "Context filter".
-* Scan. Chain 6 has 935 flops (917 before), so shifting it takes 18 more cycles; the other seven
+* Scan. Chain 6 has 933 flops (915 before), so shifting it takes 18 more cycles. The other seven
   chains are unchanged. ``scan_chains.txt`` of the late change gives the order. Chain 6 still
   passes its bit on inverted.
 * Timing. ``btb_ready`` now also reaches the clock gates of ``btb_record`` and the output skid's
-  spare entry through one more gate, and that path is the block's worst setup path. Its inside
-  share, from the budget reference to the gate, still fits the 628 ps that the budget gives the
-  ``btb_*`` ports. The worst slack of each mode and corner with the hand-off SDC:
+  spare entry through one more gate, and sign-off reads 192.8 ps of setup slack on that path at SS.
+  Its inside share, from the budget reference to the gate, still fits the 628 ps that the budget
+  gives the ``btb_*`` ports. The block's worst setup path is still the frozen design's, from
+  ``fill_capture.fill_q_tag[0]`` to ``predecoder.decode_entry_q[31]``. The worst slack of each mode
+  and corner with the hand-off SDC:
 
   =====  ======  ==========  =======  ===========================
   Mode   Corner  Setup       Hold     Budget reference
   =====  ======  ==========  =======  ===========================
-  func   SS      3.7 ps      11.2 ps  ``tracker.entry_q[21][63]``
-  func   TT      208.0 ps    12.2 ps  ``logger.write_pointer[3]``
-  func   FF      273.5 ps    4.1 ps   ``tracker.entry_q[35][55]``
-  shift  SS      4,342.7 ps  11.2 ps  as func
-  shift  TT      4,547.0 ps  12.2 ps  as func
-  shift  FF      4,657.3 ps  4.1 ps   as func
+  func   SS      8.0 ps      14.8 ps  ``tracker.row_q[25][4]``
+  func   TT      169.8 ps    13.5 ps  ``miss_in.capture_q[42]``
+  func   FF      247.2 ps    8.0 ps   ``tracker.entry_q[35][9]``
+  shift  SS      4,426.7 ps  14.8 ps  as func
+  shift  TT      4,574.1 ps  13.5 ps  as func
+  shift  FF      4,653.8 ps  8.0 ps   as func
   =====  ======  ==========  =======  ===========================
 
-* Clock. Insertion delay without a port driver is 300.4, 226.1 and 185.0 ps at SS, TT and FF
-  (least 273.8, 206.8 and 166.1, greatest 339.7, 261.9 and 218.9 ps, over 7,357 flops), within
-  0.3 ps of the frozen design's. With a ``BUFx4`` driver sign-off reads 321.8, 239.4 and 194.2 ps.
-* Supply. Sign-off's static drop is 2.22% on ``VDD`` and 2.52% on ``VSS``, at the same macros, on
-  130.4 mW of workload power, 114.2 mW of it in the macros.
-* Size of the views. The netlist without taps and fill has 43,374 instances, the one with them
-  549,577; the GDS is 92.7 MB and each SPEF 81 MB.
+* Clock. Insertion delay without a port driver is 287.3, 213.4 and 171.5 ps at SS, TT and FF
+  (least 258.6, 193.5 and 153.7, greatest 337.1, 252.0 and 203.1 ps, over 7,340 flops), within
+  0.2 ps of the frozen design's. With a ``BUFx4`` driver sign-off reads 314.0, 230.0 and 183.4 ps.
+* Supply. Sign-off's static drop is 2.21% on ``VDD`` and 2.52% on ``VSS``, at the same macros, on
+  126.7 mW of workload power, 114.2 mW of it in the macros.
+* Size of the views. The netlist without taps and fill has 38,496 instances, the one with them
+  567,025. The GDS is 91.7 MB and each SPEF 78 MB.
 
 The late change's views rest on the same abstract SRAM models as the frozen design's, and are
 estimates in the same places (section "Estimates").
@@ -276,7 +269,7 @@ coordinate up. Positions are pin centres from the block's lower left corner.
 
 .. begin generated pins
 
-.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 c067f4464866); run it again rather than edit.
+.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 940649dab275); run it again rather than edit.
 
 =================  =========  =====  =====  =======  =======
 Pin                Direction  Edge   Layer  x (um)   y (um)
