@@ -249,3 +249,8 @@ Release 1.2 applies the same change to the frozen design of the repaired RTL, wi
 repaired files (runs/release12_signoff.rst): 198 cells added (188 of the change, 18 of them scan flops, and 10
 hold cells), none removed, resized or moved, 0.51% of the signed-off database's 38,690 placed cells, 359 nets
 routed again, setup +26.4 ps at SS and hold +8.1 ps at FF, and ``SIGNOFF PASS ipf_eco: 29 passed``.
+
+Release 1.3 applies it to the frozen design of the new replay read order, with the patch carried onto the new
+files (runs/release13_signoff.rst): 195 cells added (188 of the change, 18 of them scan flops, and 7 hold cells),
+none removed, resized or moved, 0.51% of the signed-off database's 38,279 placed cells, 355 nets routed again,
+setup +8.0 ps at SS and hold +8.0 ps at FF, and ``SIGNOFF PASS ipf_eco: 29 passed``.

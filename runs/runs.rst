@@ -11,7 +11,8 @@ and lower than the flow's count of the same cells. Rows ending in 11 are release
 trials, and the rows ending in 11a to 11e its first to fifth builds, 11r its release run, whose route rows give the ECO stage's reading
 of the extracted routed wires and whose eco rows give sign-off's figures. Rows ending in 12 are release 1.2's in the same way,
 12a and 12b its two development builds, whose final rows are the flow's final stage, one corner a session, and 12r its release run,
-whose database is bit for bit 12b's. Slack before the clock
+whose database is bit for bit 12b's. Rows ending in 13 are release 1.3's: 13a its development build, of the first version of
+the new read order, and 13r its release run. Slack before the clock
 tree is with ideal
 clocks. Cell area is from the standard-cell Liberty, so areas are estimates
 that rest on the abstract SRAM models for the macros.
@@ -80,4 +81,13 @@ grt12r    global route     +8.3    0          -4.3 (FF)  0           not run   4
 route12r  detailed route   +26.3   0          -4.7 FF    0           0         45039  52.9%                        release12_signoff
 eco12r    ECO, signoff     +26.4   0          +8.1 (FF)  n/a         0         38690  52.97%                       release12_signoff
 late12r   late change      +26.4   0          +8.1 (FF)  n/a         0         38888  53.03%                       release12_signoff
+cts13a    clock tree       +19.7   0          +3.1 (FF)  not run     not run   45019  53.0%                        release13_build
+grt13a    global route     +7.8    0          +2.7 (FF)  0           not run   45099  53.0%                        release13_build
+route13a  detailed route   +23.7   0          -5.7 FF    0           0         45099  53.0%                        release13_build
+final13a  final, flow      +23.7   0          +8.0 (FF)  n/a         0         n/a    n/a                          release13_build
+cts13r    clock tree       +23.3   0          -2.2 (FF)  not run     not run   44645  52.8%                        release13_signoff
+grt13r    global route     +2.9    0          +0.7 (FF)  0           not run   44697  52.9%                        release13_signoff
+route13r  detailed route   -2.8    n/a        -5.7 FF    0           0         44697  52.9%                        release13_signoff
+eco13r    ECO, signoff     +8.0    0          +8.0 (FF)  n/a         0         38279  52.89%                       release13_signoff
+late13r   late change      +8.0    0          +8.0 (FF)  n/a         0         38474  52.95%                       release13_signoff
 ========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============

@@ -44,6 +44,18 @@ ECO on its database, its patch carried onto the repaired files. The outline, pin
 power grid, constraints and limits are those of releases 1.0 and 1.1. Release 1.1 stays buildable from `1cb48c9`
 (or `9267bd1`, which adds only records and documents), and its views are replaced by 1.2's.
 
+**Release 1.3** is the build of commit `1fb59fd`: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+beside the locked limits read `SIGNOFF PASS` for `ipf` and for `ipf_eco`, with every own check passing on both and the
+views of both written, and `signoff run --release` passed for both on the same build (runs/release13_signoff.rst). It changes the RTL after freeze, for failing
+latency cases: replay loads no read into the bank of the next cycle's log write, and orders first reads by their wait
+and by the bank of the write after the next, so a new stream's first prefetch comes at most 9 cycles after its miss
+while at most four streams start as first reads wait (runs/release13_build.rst). The frozen design is built again from
+synthesis with release 1.2's flow, and the late change is applied again as an ECO on its database, its patch carried
+onto the new files. The outline, pins, pin order, macro placement, power grid, constraints and limits are those of
+the earlier releases. Release 1.2 stays buildable from `2cc0c5f` (or `0a8d09c`, which adds only records and
+documents), and its views are replaced by 1.3's. No ECO script or patch of release 1.2 became unused, so none is
+kept aside.
+
 ![Routed Voltri-IPF, signed-off final database of the frozen design: log banks (blue) flush east with gaps between stacked banks, index pair (orange) north, reorder buffer (green) centre west, cells shaded by density, pins in red](runs/layout_final.png)
 ![The same with the late change, signed-off ECO database: the ECO's 188 cells in magenta north-west of the reorder macros](runs/layout_eco.png)
 
@@ -181,6 +193,43 @@ reads the same on this case. The depth-28 case does not tell the two releases ap
 ![Release 1.2: the frozen design's final database of the whole run, drawn as release 1.0's above](runs/layout_release12.png)
 ![Its clock tree, coloured by role as release 1.1's: the fill gates now hang from a buffer of their own beside the root](runs/clock_tree_release12.png)
 
+### Release 1.3
+
+Figures come from the whole run of commit `1fb59fd` (runs/release13_signoff.rst): one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout beside the locked limits, and the two release runs on the same build.
+runs/signoff.csv holds both records. The bars are the requirements' limits and, for the clock tree and closure, the
+bars of release 1.1's plan. Paths through the SRAMs, power, IR drop and every area rest on the abstract SRAM models,
+so those figures are estimates.
+
+| target | bar | release 1.2 | release 1.3, frozen design (`ipf`) | release 1.3, late change (`ipf_eco`) | check |
+|---|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | PASS, both | PASS, 28 checks; release run PASS, 30 checks, faults 7 of 7 caught | PASS, 29 checks; release run PASS, 31 checks, faults 3 of 3 caught | `make signoff`, `signoff run --release` |
+| miss to first prefetch on an index hit | at most 9 cycles | 8 on the cases of its time; 11 on the cases of this release | 9: 7 for four streams started in consecutive cycles, at most 9 for every stream when log writes meet first reads (five cases and 32 random bursts) | 9 | bench `+test=latency`, `make first-reads` |
+| replay throughput at 28-cycle fill latency | at least 0.9 lines a cycle | 0.999; 0.902 at `TRACKER_DEPTH` 28 | 0.999; 0.902 at `TRACKER_DEPTH` 28 | 0.999 | bench `+test=workload`, `make bench-depth28` |
+| fill to BTB record, nothing outstanding | at most 8 cycles | 6 | 6 | 6 | bench `+test=latency` |
+| idle power against full load, data buses moving between transfers | at most 15% | 7.62% | 7.45% (1.053 against 14.130 mW) | 7.46% | `make idle-power` |
+| setup at SS | at least +20 ps (limit 0) | +26.4 ps | +8.0 ps (`fill_capture.fill_q_tag[0]` to `predecoder.decode_entry_q[31]`, the tracker read by tag) | +8.0 ps | signoff slack |
+| hold at FF, TT, SS, both modes | at least +5 ps at FF (limit 0) | +8.1, +13.8, +21.3 ps | +8.0, +13.5, +15.6 ps | +8.0, +13.5, +14.8 ps | signoff slack, final stage |
+| clock buffers, delay buffers included | at most 600 | 590 | 560 | 560 | `make clock-tree` |
+| dummy loads | none | 0 | 0 | 0 | `make clock-tree` |
+| hold cells on the final database | at most 1,500 | 1,294 | 1,106 | 1,113 | `make clock-tree` |
+| mean insertion delay at SS, TT, FF | at most 340, 255, 210 ps | 318.9, 233.6, 186.2 ps | 313.9, 229.9, 183.3 ps | 314.0, 230.0, 183.4 ps | `make clock-insertion` |
+| port register skew | 55.6 ps | 26.8 ps | 28.9 ps | 28.7 ps | signoff clocks, `make port-skew` |
+| register clock pin slew at TT | at most 55 ps (60 the limit) | 53.8 ps | 51.8 ps | 51.8 ps | signoff clocks |
+| SRAM clock lead over its drivers at FF, tree stage | at least 40 ps for all 22 | 57.8 to 72.3 ps | 44.0 to 59.4 ps | the frozen design's | runs/release13_signoff.rst |
+| clock power on the workload | for the record | 2.51 mW | 2.53 mW (estimate) | n/a | signoff power |
+| total power on the workload | for the record | 126.63 mW | 126.68 mW (estimate) | 126.72 mW | signoff power |
+| static IR drop | at most 3% | 2.52% | 2.52% | 2.52% | signoff ir |
+| synthesized cells | at most 72,000 | 36,004 | 35,931 | 35,875 (patched RTL) | signoff size |
+| placed cells, standard-cell area | for the record | 38,690, 5,735.9 um2 | 38,279, 5,704.3 um2 (365,075 um2 for 64 copies) | 38,474, 5,728.7 um2 | signoff placement |
+| late change | under 2% of cells changed, at most 831 nets rerouted | 198 cells added, 359 nets | n/a | 195 cells added (188 of the change, 7 hold cells), none removed, resized or moved (0.51%), 355 nets rerouted | signoff goals, frozen |
+| scan shift, four-state check | every bit out right; PASS | 0 errors; XCHECK PASS | 0 errors; XCHECK PASS in 907 cycles | 0 errors; XCHECK PASS in 1,274 cycles | `make scan-check`, `make xcheck` |
+| SLVT share, utilization | at most 32%; for the record | 8.41%, 52.97% | 7.99%, 52.89% | 8.12%, 52.95% | `make vt-check`, `make utilization-check` |
+| hand-off views | every view written and read back | PASS | PASS, build/handoff/ipf | PASS, build/handoff/ipf_eco | `make handoff` |
+
+![Release 1.3: the frozen design's final database of the whole run, drawn as release 1.0's above](runs/layout_release13.png)
+![Its clock tree, coloured by role as release 1.1's](runs/clock_tree_release13.png)
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from
@@ -199,25 +248,27 @@ Verilator, Icarus Verilog, KLayout, Python 3, GNU make, GNU patch, the OpenROAD 
 | `make signoff` | both designs from the committed files, then `signoff run` of each, the project's own checks on each and the hand-off views of each, with a summary in build/signoff/summary.txt; `SIGNOFF_ARGS=--record` renews runs/signoff.csv. A release run is apart: `signoff run signoff/ipf.toml --release` and the same with `signoff/ipf_eco.toml` |
 | `make handoff` | the views that chip integration needs, for both designs, into build/handoff/ipf/ and build/handoff/ipf_eco/: GDS, abstract, Liberty models, netlists, SPEF and stand-alone SDC for each corner, timing and IR drop reports (doc/integration.rst); `handoff-frozen` and `handoff-eco` write one each, and `make handoff-sdc-fault` and `make handoff-views-fault` show its checks failing on bad views |
 | `make own-checks`, `make eco-own-checks` | scan shift through every chain (which also fails on a flip-flop without scan), idle power, SLVT share, utilization, port register skew, clock insertion delay, and clock buffers, dummy loads and hold cells (`make clock-tree`), on the frozen design's or the late change's final database |
-| `make bench-depth28` | the testbench built with `TRACKER_DEPTH` 28, the bottom of its range, running `+test=depth28`: sustained replay at a fill latency of exactly 28 cycles must give at least 0.9 lines a cycle; sign-off's bench instantiates the design as it stands, at 48 |
+| `make bench-depth28` | the testbench built with `TRACKER_DEPTH` 28, the bottom of its range, and with the RTL's assertions on, running `+test=depth28`: sustained replay at a fill latency of exactly 28 cycles must give at least 0.9 lines a cycle; sign-off's bench instantiates the design as it stands, at 48, and builds without assertions |
 | `make own-checks-faults` | each own check run on its bad input in tests/cases/, which it must fail; the sign-off configurations list the same as `[[fault]]`s for release runs |
 | `make xcheck`, `make eco-xcheck` | four-state Icarus run from power-on: no control output unknown after reset, and every unit gate shut while the block is idle, on the frozen or the patched RTL |
 | `make clock-picture` | the clock tree of build/ipf/cts/ipf.odb drawn into build/ipf/cts/clock_tree.png over the faint outline and macros: each clock buffer and gate is a dot coloured by its level below `clk` (`CLOCK_COLOUR=kind` colours it by role instead), leaf nets are thin lines to the register and SRAM clock pins, upper nets thick ones, and dummy loads are crosses; `make clock-picture-fault` shows it refusing the placed database, which holds no tree |
-| `make model` | the two Murphi models of the tracker and reorder protocol (outside CI) |
+| `make model` | the two Murphi models of the tracker and reorder protocol, and `make first-reads`, an exhaustive search of replay's first-read order over every pattern of log writes, starts and merges, which must read within three cycles of a start for four starts and must be seen to need four for five (outside CI) |
 | `make eco-source`, `eco-function`, `eco-model` | the late change's patch applied to a copy under build/late/src, its function checks in signoff with signoff/ipf_eco.toml, and its pipeline model (eco/README.rst) |
 
 `make ci` takes about 11 minutes on 15 cores. `make signoff` took 4 hours 11 minutes from a clean checkout in release
 1.0's seventh run: 1 hour 55 minutes to the frozen design's GDS, 1 hour 18 minutes for the late change's ECO (beside a
 release run), and 1 hour for the two sign-off runs, the own checks and the views. Release 1.1's whole run took
 1 hour 49 minutes from an empty build folder to the end of `make signoff`, and its release runs about 15 minutes each.
-Release 1.2's took 1 hour 58 minutes, and its two release runs 45 minutes side by side.
+Release 1.2's took 1 hour 58 minutes, and its two release runs 45 minutes side by side. Release 1.3's took
+2 hours 14 minutes, and each release run started as soon as its design's own sign-off run had ended.
 
 ## Status
 
 RTL freeze is declared at commit `95abb4d`. From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. The late change is not an RTL change of the frozen design: it is a patch in eco/
 that `make eco-source` applies to a copy. Release 1.2's RTL change (commit `f34ee95`) names the latency run's
-failing cases and the idle run with moving data as its reasons.
+failing cases and the idle run with moving data as its reasons. Release 1.3's RTL changes (commits `0846b5e` and
+`9344a89`) name the failing latency cases of log writes that meet first reads.
 
 Release 1.0, closed:
 
@@ -313,5 +364,45 @@ Release 1.2, open:
 - The depth-28 case reads 0.902 lines a cycle on release 1.1's RTL too, so it does not fail on the RTL before the
   repair, as the other two new cases do.
 - `mk/late_eco.mk` repeats the ECO stage's extraction, hold pass and route lines from the Makefile.
+
+Release 1.3, closed (runs/release13_signoff.rst):
+
+- `SIGNOFF PASS ipf` and `SIGNOFF PASS ipf_eco` from one `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+  `1fb59fd` beside the locked limits, with signoff/pending empty, every own check passing on both and every hand-off
+  view written for both, and `signoff run --release` passing for both on the same build (faults 7 of 7 and 3 of 3).
+- RTL change after freeze, for failing latency cases. Replay loads no read into the bank of the next cycle's log
+  write and orders first reads by their wait and by the bank of the write after the next, so no read is refused.
+  Every new stream's first prefetch comes 7 to 9 cycles after its miss in the testbench's five start cases and 32
+  random bursts (up to 11 before), and `make first-reads` shows the bound of three cycles from start to first read
+  for every pattern of log writes, starts and merges while at most four streams start as first reads wait.
+- The testbench times first reads against log writes of every second cycle, two first reads in the bank of one
+  write, a write that meets three waiting first reads, and random bursts. These cases found a fault in the first
+  version of the change (waiting flags cleared on the choice, not the grant), fixed before the release build
+  (runs/release13_build.rst).
+- An RTL assertion checks that no log read meets a log write; `make bench-depth28` builds with assertions on, and
+  the assertion was seen to stop the latency run with the bank check taken out of the read choice.
+- doc/integration.rst: every figure of its text and tables is renewed from this run's views and sign-off
+  reports, and `scripts/pin_table.py` on the final database writes its pin and strap tables unchanged.
+- The comment above the register request fields no longer places their clock gate; the flow places it beside the
+  root.
+- The late change's patch is carried onto the new files and applies with no offset or fuzz.
+
+Release 1.3, open:
+
+- Setup at SS is +8.0 ps, against +26.4 in release 1.2 and the +20 ps bar of release 1.1's plan (limit 0), on the
+  tracker's read by fill tag; the development build of the first version read +23.7 ps.
+- A fifth stream that starts while first reads still wait, which needs a stream that ends soon after its first
+  read, can read first four cycles after its start (10 cycles from miss to prefetch), as `make first-reads` shows.
+  The testbench has no case of it.
+- A hit that merges ahead into a stream in the cycle in which the stream's first read is loaded leaves its entries
+  to the round robin, so its first prefetch has no bound of its own. This was found by reading the RTL and is not
+  simulated.
+- Sign-off's bench builds without assertions, so the check that no read meets a write runs only in
+  `make bench-depth28`.
+- The SRAM clock leads are measured at the tree stage only (44.0 ps at least), on estimated wires.
+- The depth-28 case reads 0.902 lines a cycle on the RTL of release 1.1 too, so it does not fail on the RTL before
+  release 1.2's repair.
+- `mk/late_eco.mk` repeats the ECO stage's extraction, hold pass and route lines from the Makefile.
+- doc/design_review.rst still says in its opening paragraph that finding 10 is open, which release 1.1 answered.
 
 The block is flat, so the flat timing check across a hierarchy does not apply.
