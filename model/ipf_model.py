@@ -396,7 +396,7 @@ class Model:
         return [s for s in range(STREAMS) if self.streams[s].valid]
 
     # Pick the next stream to read: the earliest start still waiting for its first read, then round robin
-    # Log writes can reorder first reads by a cycle or two in the RTL, which this model does not time.
+    # In the RTL a first read waits only for a log bank that two log writes need, which is not timed here.
     def arbitrate(self):
         waiting = [s for s in range(STREAMS) if self.streams[s].valid and self.streams[s].fresh]
         if waiting:

@@ -137,6 +137,8 @@ module ipf #(
 
   // Miss log
   logic        read_active;
+  logic        held_valid;
+  logic [3:0]  held_bank;
   logic        read_valid;
   logic [11:0] read_pointer;
   logic [63:0] read_data;
@@ -152,7 +154,9 @@ module ipf #(
     .write_entry   (write_entry),
     .read_valid    (read_valid),
     .read_pointer  (read_pointer),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .held_valid    (held_valid),
+    .held_bank     (held_bank)
   );
 
   // Replay streams
@@ -172,6 +176,8 @@ module ipf #(
     .next_write_valid (lookup_valid),
     .write_valid      (write_valid),
     .write_pointer    (write_pointer),
+    .held_valid       (held_valid),
+    .held_bank        (held_bank),
     .read_active      (read_active),
     .read_valid       (read_valid),
     .read_pointer     (read_pointer),

@@ -13,6 +13,8 @@ module replay (
   input  logic        next_write_valid,
   input  logic        write_valid,
   input  logic [11:0] write_pointer,
+  input  logic        held_valid,
+  input  logic [3:0]  held_bank,
 
   output logic        read_active,
   output logic        read_valid,
@@ -34,13 +36,11 @@ module replay (
   // Stream state
   logic [3:0]  stream_valid_q;
   logic [3:0]  stream_fresh_q;
-  logic [3:0]  stream_late_q;
   logic [11:0] stream_before_q [4];
   logic [11:0] stream_pointer_q [4];
   logic [11:0] stream_end_q [4];
   logic [3:0]  valid_next;
   logic [3:0]  fresh_next;
-  logic [3:0]  late_next;
   logic [11:0] before_next [4];
   logic [11:0] pointer_next [4];
   logic [11:0] end_next [4];
@@ -81,17 +81,11 @@ module replay (
   logic [1:0]  request_stream_next;
   logic [2:0]  in_flight;
   logic        room;
-  logic [3:0]  write_bank;
-  logic [3:0]  following_bank;
+  logic        crowded;
   logic [3:0]  blocked;
-  logic [3:0]  urgent;
   logic        launch_blocked;
-  logic        launch_urgent;
   logic [3:0]  eligible;
   logic [3:0]  fresh_ready;
-  logic [3:0]  due_ready;
-  logic [3:0]  urgent_ready;
-  logic [3:0]  first_set;
   logic [3:0]  first_grant;
   logic [3:0]  turn_grant;
   logic [3:0]  choice;
@@ -202,13 +196,6 @@ module replay (
   assign read_valid = request_valid_q;
   assign read_pointer = request_pointer_q;
 
-  // Check that no read meets the log write of its cycle
-  always_ff @(posedge clk) begin
-    if (!reset && read_valid && write_valid) begin
-      assert (read_pointer[3:0] != write_pointer[3:0]);
-    end
-  end
-
   // End a stream when a log write lands on its pointer
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -227,27 +214,22 @@ module replay (
   // Load the request register when the queue can take one more entry
   assign room = in_flight <= 3'd3;
 
-  // Find the banks of the next two log writes
-  // The miss in pipeline cycle 1 writes the head's bank in the next cycle, when the loaded read
-  // is made, so a read is never loaded into that bank. A stream whose entry lies in the bank
-  // after it would lose the cycle after, so it reads now.
-  assign write_bank = log_head[3:0];
-  assign following_bank = log_head[3:0] + 4'(next_write_valid);
+  // Keep reads out of a bank that two log writes wait for
+  // A parked write that is still held when the next write reaches its bank must drain in the
+  // next cycle, so no read is loaded into that bank. This needs the park held by reads of its
+  // bank in every cycle since it was parked, fifteen or more.
+  assign crowded = next_write_valid & held_valid & (held_bank == log_head[3:0]);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      blocked[s] = next_write_valid & (stream_pointer_q[s][3:0] == write_bank);
-      urgent[s] = stream_pointer_q[s][3:0] == following_bank;
+      blocked[s] = crowded & (stream_pointer_q[s][3:0] == held_bank);
     end
   end
 
   // Compare the hit pointer itself, as a new stream's first entry is the one after it
-  assign launch_blocked = next_write_valid & (hit_pointer[3:0] == write_bank - 4'd1);
-  assign launch_urgent = hit_pointer[3:0] == following_bank - 4'd1;
+  assign launch_blocked = crowded & (hit_pointer[3:0] == held_bank - 4'd1);
 
-  // Choose the next read: a stream that has waited two cycles for its first read, one whose
-  // first entry the next write but one would block, a new stream that it would block, any other
-  // waiting stream, a new stream, then round robin
+  // Choose the next read: a stream waiting for its first read, a new stream, then round robin
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       eligible[s] = stream_valid_q[s] & !lap[s] & !empty[s] & !blocked[s];
@@ -255,28 +237,16 @@ module replay (
   end
 
   assign fresh_ready = eligible & stream_fresh_q;
-  assign due_ready = fresh_ready & stream_late_q;
-  assign urgent_ready = fresh_ready & urgent;
-
-  always_comb begin
-    if (|due_ready) begin
-      first_set = due_ready;
-    end else if (|urgent_ready) begin
-      first_set = urgent_ready;
-    end else begin
-      first_set = fresh_ready;
-    end
-  end
 
   always_comb begin
     first_grant = '0;
-    if (first_set[0]) begin
+    if (fresh_ready[0]) begin
       first_grant[0] = 1'b1;
-    end else if (first_set[1]) begin
+    end else if (fresh_ready[1]) begin
       first_grant[1] = 1'b1;
-    end else if (first_set[2]) begin
+    end else if (fresh_ready[2]) begin
       first_grant[2] = 1'b1;
-    end else if (first_set[3]) begin
+    end else if (fresh_ready[3]) begin
       first_grant[3] = 1'b1;
     end
   end
@@ -298,8 +268,7 @@ module replay (
   assign choice = room ? ((|fresh_ready) ? first_grant : turn_grant) : 4'd0;
 
   // The launch is the late term here, so it only masks the choice made from the registers
-  assign launch_read = (|launch) & room & !launch_blocked & !(|due_ready) & !(|urgent_ready) &
-                       (launch_urgent | !(|fresh_ready));
+  assign launch_read = (|launch) & room & !launch_blocked & !(|fresh_ready);
   assign grant = launch_read ? 4'd0 : choice;
 
   always_comb begin
@@ -350,23 +319,19 @@ module replay (
     for (int s = 0; s < 4; s++) begin
       valid_next[s] = stream_valid_q[s];
       fresh_next[s] = stream_fresh_q[s] & !grant[s];
-      late_next[s] = stream_fresh_q[s] & !grant[s];
       before_next[s] = stream_before_q[s];
       pointer_next[s] = stream_pointer_q[s];
       end_next[s] = stream_end_q[s];
       if (lap[s]) begin
         valid_next[s] = 1'b0;
         fresh_next[s] = 1'b0;
-        late_next[s] = 1'b0;
       end else if (launch[s]) begin
         valid_next[s] = 1'b1;
         fresh_next[s] = !launch_read;
-        late_next[s] = 1'b0;
         before_next[s] = hit_pointer;
         pointer_next[s] = launch_read ? start + 12'd1 : start;
         end_next[s] = new_end;
       end else if (merge[s] & ahead[s]) begin
-        late_next[s] = 1'b0;
         pointer_next[s] = start;
         end_next[s] = extend[s] ? new_end : stream_end_q[s];
         valid_next[s] = 1'b1;
@@ -386,7 +351,6 @@ module replay (
   for (genvar s = 0; s < 4; s++) begin : streams
     logic        valid_q;
     logic        fresh_q;
-    logic        late_q;
     logic [11:0] before_q;
     logic [11:0] pointer_q;
     logic [11:0] end_q;
@@ -395,14 +359,12 @@ module replay (
       if (reset) begin
         valid_q <= 1'b0;
         fresh_q <= 1'b0;
-        late_q <= 1'b0;
         before_q <= 12'd0;
         pointer_q <= 12'd0;
         end_q <= 12'd0;
       end else begin
         valid_q <= valid_next[s];
         fresh_q <= fresh_next[s];
-        late_q <= late_next[s];
         before_q <= before_next[s];
         pointer_q <= pointer_next[s];
         end_q <= end_next[s];
@@ -411,7 +373,6 @@ module replay (
 
     assign stream_valid_q[s] = valid_q;
     assign stream_fresh_q[s] = fresh_q;
-    assign stream_late_q[s] = late_q;
     assign stream_before_q[s] = before_q;
     assign stream_pointer_q[s] = pointer_q;
     assign stream_end_q[s] = end_q;
