@@ -139,24 +139,26 @@ module ipf #(
   logic        read_active;
   logic        held_valid;
   logic [3:0]  held_bank;
+  logic        read_meets_held;
   logic        read_valid;
   logic [11:0] read_pointer;
   logic [63:0] read_data;
 
   miss_log miss_log (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .write_active  (entry_valid),
-    .read_active   (read_active),
-    .write_valid   (write_valid),
-    .write_pointer (write_pointer),
-    .write_entry   (write_entry),
-    .read_valid    (read_valid),
-    .read_pointer  (read_pointer),
-    .read_data     (read_data),
-    .held_valid    (held_valid),
-    .held_bank     (held_bank)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .write_active    (entry_valid),
+    .read_active     (read_active),
+    .write_valid     (write_valid),
+    .write_pointer   (write_pointer),
+    .write_entry     (write_entry),
+    .read_valid      (read_valid),
+    .read_pointer    (read_pointer),
+    .read_data       (read_data),
+    .held_valid      (held_valid),
+    .held_bank       (held_bank),
+    .read_meets_held (read_meets_held)
   );
 
   // Replay streams
@@ -178,6 +180,7 @@ module ipf #(
     .write_pointer    (write_pointer),
     .held_valid       (held_valid),
     .held_bank        (held_bank),
+    .read_meets_held  (read_meets_held),
     .read_active      (read_active),
     .read_valid       (read_valid),
     .read_pointer     (read_pointer),

@@ -16,7 +16,8 @@ module miss_log (
   output logic [63:0] read_data,
 
   output logic        held_valid,
-  output logic [3:0]  held_bank
+  output logic [3:0]  held_bank,
+  input  logic        read_meets_held
 );
 
   logic        log_clk;
@@ -34,7 +35,7 @@ module miss_log (
   logic        bypass_q;
   logic        park_meets;
   logic        write_meets;
-  logic        park_drain;
+  logic        park_drain_q;
   logic        write_direct;
   logic        park_load;
   logic        park_valid_next;
@@ -57,15 +58,16 @@ module miss_log (
   // Drain the parked write whenever its bank is not read, and park the new write behind it.
   // The read always keeps its bank, so a log write never delays a read. The new write goes
   // straight to its bank only while the parked one waits or none is parked.
-  assign park_drain = park_valid_q & !park_meets;
-  assign write_direct = write_valid & !write_meets & !park_drain;
+  assign write_direct = write_valid & !write_meets & !park_drain_q;
   assign park_load = write_valid & !write_direct;
-  assign park_valid_next = park_load | (park_valid_q & !park_drain);
+  assign park_valid_next = park_load | (park_valid_q & !park_drain_q);
 
-  // Check that the parked write and the new one never wait on the same read
+  // Check that the parked write and the new one never wait on the same read, and that the
+  // registered drain matches the read it was decided for
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(park_meets & write_meets));
+      assert (park_drain_q == (park_valid_q & !park_meets));
     end
   end
 
@@ -73,11 +75,15 @@ module miss_log (
   assign held_valid = park_valid_next;
   assign held_bank = park_load ? write_pointer[3:0] : park_pointer_q[3:0];
 
+  // Decide the drain a cycle ahead from the read being loaded, so that the write data select
+  // comes from a flop. The banks are clocked early and leave the write path little time.
   always_ff @(posedge log_clk) begin
     if (reset) begin
       park_valid_q <= 1'b0;
+      park_drain_q <= 1'b0;
     end else begin
       park_valid_q <= park_valid_next;
+      park_drain_q <= park_valid_next & !read_meets_held;
     end
   end
 
@@ -94,9 +100,9 @@ module miss_log (
   end
 
   // Drive one write a cycle
-  assign bus_valid = park_drain | write_direct;
-  assign bus_pointer = park_drain ? park_pointer_q : write_pointer;
-  assign bus_entry = park_drain ? park_entry_q : write_entry;
+  assign bus_valid = park_drain_q | write_direct;
+  assign bus_pointer = park_drain_q ? park_pointer_q : write_pointer;
+  assign bus_entry = park_drain_q ? park_entry_q : write_entry;
 
   // Decode the banks
   always_comb begin

@@ -15,6 +15,7 @@ module replay (
   input  logic [11:0] write_pointer,
   input  logic        held_valid,
   input  logic [3:0]  held_bank,
+  output logic        read_meets_held,
 
   output logic        read_active,
   output logic        read_valid,
@@ -82,7 +83,9 @@ module replay (
   logic [2:0]  in_flight;
   logic        room;
   logic        crowded;
+  logic [3:0]  held_here;
   logic [3:0]  blocked;
+  logic        launch_held;
   logic        launch_blocked;
   logic [3:0]  eligible;
   logic [3:0]  fresh_ready;
@@ -222,12 +225,14 @@ module replay (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      blocked[s] = crowded & (stream_pointer_q[s][3:0] == held_bank);
+      held_here[s] = stream_pointer_q[s][3:0] == held_bank;
+      blocked[s] = crowded & held_here[s];
     end
   end
 
   // Compare the hit pointer itself, as a new stream's first entry is the one after it
-  assign launch_blocked = crowded & (hit_pointer[3:0] == held_bank - 4'd1);
+  assign launch_held = hit_pointer[3:0] == held_bank - 4'd1;
+  assign launch_blocked = crowded & launch_held;
 
   // Choose the next read: a stream waiting for its first read, a new stream, then round robin
   always_comb begin
@@ -270,6 +275,9 @@ module replay (
   // The launch is the late term here, so it only masks the choice made from the registers
   assign launch_read = (|launch) & room & !launch_blocked & !(|fresh_ready);
   assign grant = launch_read ? 4'd0 : choice;
+
+  // Tell the log whether the loaded read keeps the parked write waiting
+  assign read_meets_held = launch_read ? launch_held : (|(choice & held_here));
 
   always_comb begin
     launch_index = 2'd0;
