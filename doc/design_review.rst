@@ -61,13 +61,14 @@ enough.
      - Three streams replay and the round robin has just passed the fourth when a hit starts
        it, so the first prefetch comes in cycle 10, or 11 with a bank conflict.
      - medium
-     - A new stream's first read goes ahead of the round robin, and no read is loaded into the
-       bank of the next cycle's log write. First reads are ordered by the wait and by the bank
-       of the write after the next one, so each reads within three cycles of its start (7 to 9
-       cycles from miss to prefetch) while at most four streams start as first reads wait.
+     - A new stream's first read goes ahead of the round robin, and a log write that meets a
+       read waits in a one-entry write buffer, so each stream reads first in the cycle after its
+       start (7 cycles from miss to prefetch, 9 after two cycles in ``miss_in``). A read is held
+       back only after 15 reads of one log bank in consecutive cycles.
      - ``+test=latency`` (four starts in consecutive cycles, first reads that meet log writes
        of every second cycle, two first reads in the bank of one write, a write that meets three
-       waiting first reads, random bursts), ``make first-reads``,
+       waiting first reads, random bursts, one-entry streams started in runs of five to sixteen
+       and in random bursts, hits held in ``miss_in``), ``make first-reads``,
        ``make bench-depth28`` (0.9 lines a cycle at ``TRACKER_DEPTH`` 28)
    * - 7
      - The record leaves in cycle 8 with no room for any extra stage.

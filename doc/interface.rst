@@ -298,9 +298,9 @@ Fill and allocation on one tag in one cycle
     the next cycle on.
 
 Log write and replay read on one bank
-    They never meet. Replay knows each log write a cycle ahead and loads no read into its bank,
-    so a stream whose next entry lies there reads in a later cycle, in the order given under
-    Replay streams in the specification.
+    The read is made and the write waits in the log's write buffer, as given under Replay
+    streams in the specification. A read of the entry that the write overwrites returns the
+    entry as it was before the write, and a later read returns the new entry.
 
 Index lookup and pending write-back on one set
     The lookup sees every earlier miss's update of the set, including write-backs still in the
@@ -357,7 +357,7 @@ miss to first prefetch                  cycles from the miss handshake to       
 
 The fill latency is counted from the cycle of the prefetch transfer to the cycle of
 ``fill_valid``. The design gives 6 cycles from fill to record when the filled row is the
-oldest and the output is free, 8 otherwise. From miss to prefetch it gives 7 cycles, and at
-most 9 when log writes take the banks of first reads or earlier streams still wait for theirs,
-provided at most four streams start while first reads wait. A fifth start in that time, which
-needs a stream that ends soon after its first read, can take 10 cycles.
+oldest and the output is free, 8 otherwise. From miss to prefetch it gives 7 cycles, and 9 for
+a miss that waits two cycles in ``miss_in`` while the index write-back buffer is full. More is
+possible only after at least 15 reads of one log bank in consecutive cycles, as given under
+Pipeline in the specification.

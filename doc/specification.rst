@@ -110,35 +110,38 @@ cycle before and read in the next. The register is loaded when the candidate que
 the four-entry queue, the read made in the previous cycle and the read in the register must
 together hold three entries or fewer.
 
-The log write of the next cycle is known when the register is loaded, because it is the miss in
-pipeline cycle 1, which writes the bank of the log head. No read is loaded into that bank, so a
-read never meets a log write. A stream whose entry lies there waits one cycle, since the next
-write goes to the next bank. Of the remaining streams, each load chooses in this order:
+Each load chooses in this order:
 
-#. a stream that has waited two cycles for its first read
-#. a stream waiting for its first read whose entry lies in the bank of the write after the next
-   one, which would block it in the following cycle
-#. a stream that starts in this cycle, if its first entry lies in that bank
-#. any other stream waiting for its first read
+#. a stream waiting for its first read, the lowest first
 #. a stream that starts in this cycle
 #. the next active stream in round-robin order, in ascending stream number, starting after the
    stream that was loaded last
 
-Within each class the lowest stream goes first. The write after the next one goes to the head's
-bank plus one when a miss is in pipeline cycle 1, and to the head's bank otherwise. A hit that
-merges into a stream ahead of its pointer before the stream's first read starts that stream's
-wait again, as the first read is then the merging hit's. If the first read is loaded in the
-cycle of the merge, it is still made, and the merging hit's entries follow in the round robin.
+A new stream is therefore read first in the cycle after its start, unless the queue is full or
+an earlier stream still waits for its first read.
 
-This order reads every new stream first at most three cycles after its start, as long as at most
-four streams start while first reads wait, counted from a cycle in which none waits. More starts
-in that time need a stream that ends soon after its first read (a short stream, or one that a log
-write laps), and a fifth start can then read first four cycles after its start. ``make
-first-reads`` (part of ``make model``) finds both figures by an exhaustive search of this order
-over every pattern of log writes, starts and merges, taking any stream of a class first.
+A read always keeps its bank. A log write that meets it in the same bank waits in a one-entry
+write buffer, and the buffered write is made in the next cycle whose read lies in another bank.
+The log has one write path, so when the buffered write and a new log write are both due, the
+buffered one is made and the new one takes the buffer. A read of the buffered entry returns it
+from the buffer, and a read of the entry that a log write of the same cycle overwrites returns
+the entry as it was before that write. The buffer never needs a second entry, because a new write that meets the read
+lies in another bank than the buffered one, which is then made.
 
-Replay may leave a cycle without a read while a stream is active, when every stream with entries
-left lies in the bank of the next log write or the queue is full. The throughput figure under
+That holds as long as the buffered write has been made before the next log write reaches its
+bank. The next log write is the miss in pipeline cycle 1, which writes the bank of the log head,
+so it is known when the register is loaded. When it goes to the bank of a buffered write that is
+still waiting, no read is loaded into that bank, and the buffered write is made in the next
+cycle. This is the only case in which a log write holds a read back. The buffered write must have
+waited for at least 15 log writes by then, with a read of its bank in every one of those cycles.
+Consecutive reads of one stream lie in consecutive banks, so such a run needs a new stream or a
+merge into that bank in most of its cycles. Each read held back delays the first reads waiting
+in that cycle by one cycle, and two such cycles are at least 16 cycles apart. ``make
+first-reads`` (part of ``make model``) checks the write buffer and this rule by an exhaustive
+search over every pattern of log writes and read banks.
+
+Replay may leave a cycle without a read while a stream is active, when the queue is full or every
+stream with entries left lies in a bank that is held back for a log write. The throughput figure under
 Performance in the interface bounds such cycles.
 
 Each load advances the stream's pointer, and the stream ends when its pointer reaches its end.
@@ -204,10 +207,13 @@ Cycle  Stage
 
 A miss that waits in ``miss_in`` while the index write-back buffer is full enters cycle 1 when it
 leaves, at most three cycles after its handshake, and every later stage moves with it. A new
-stream reads ahead of the round robin, so other active streams add nothing. When the log write
-of cycle 4 takes the bank of the stream's first entry, or earlier streams still wait for their
-first reads, the read moves to cycle 5 or 6 under the order given in `Replay streams`_, and
-``prefetch_valid`` rises in cycle 8 or 9. The target is 9 cycles.
+stream reads ahead of the round robin, and log writes never take its bank, so ``prefetch_valid``
+rises in cycle 7, or in cycle 9 for a miss that waited two cycles in ``miss_in``. The target is 9
+cycles. It is exceeded only after a read has been held back from a bank as described in
+`Replay streams`_, which takes at least 15 reads of one log bank in consecutive cycles. The
+first reads waiting in that cycle fall one cycle later, so a stream started by a miss that
+waited two cycles in ``miss_in`` can then take 10 cycles. In a longer run of starts whose first
+entries all lie in one bank, each 16 cycles of the run add one cycle more.
 
 Cycle 0 is the cycle in which ``fill_valid`` is high. The path from fill to record is:
 

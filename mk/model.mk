@@ -64,12 +64,10 @@ model-mutants: $(MODEL_NAMES:%=$(MODEL_SOURCE)/%.m) | $(MODEL_BUILD)
 	  echo "model:   caught: $$(grep -A2 'error trace for' $$base.log | tail -1 | sed 's/^[[:space:]]*//')"; \
 	done
 
-# Search the replay first-read order: four starts while first reads wait must read within three
-# cycles, and a fifth must be seen to need four
+# Search the log write buffer and its read hold, and show that the search fails without the hold
 first-reads:
-	python3 $(MODEL_SOURCE)/first_reads.py --starts 4 --limit 3
-	@echo "model: five starts must exceed three cycles"
-	@if python3 $(MODEL_SOURCE)/first_reads.py --starts 5 --limit 3; then \
-	  echo "model: five starts read within three cycles, the search is not telling"; exit 1; \
+	python3 $(MODEL_SOURCE)/first_reads.py
+	@echo "model: the search must fail without the read hold"
+	@if python3 $(MODEL_SOURCE)/first_reads.py --no-hold; then \
+	  echo "model: the buffer never overflows without the hold, the search is not telling"; exit 1; \
 	fi
-	python3 $(MODEL_SOURCE)/first_reads.py --starts 5 --limit 4

@@ -1,112 +1,96 @@
 #!/usr/bin/env python3
-# Replay first-read order search
+# Log write buffer search
 
 import argparse
 import sys
 from collections import deque
 
 BANKS = 16
-STREAMS = 4
+CAP = BANKS + 1
 
 
-# List the reads that the order may load: stream indices, "start" for the new stream, or None
-# Each waiting stream is (wait, bank), the bank counted from the next log write's bank. The
-# design takes the lowest stream of a class, and stream numbers are not kept here, so every
-# member of the class is tried.
-def choose(waiting, next_write, start_bank):
-    def blocked(bank):
-        return next_write and bank == 0
+# Run one cycle of the log as the RTL does, with banks counted from the next log write's bank
+# The state is the read made in this cycle (bank or None), whether a log write is due in this
+# cycle (its bank is then the one before the head's), the buffered write (bank and the log
+# writes since it was buffered, or None) and the cycles since a read was last held back.
+def cycle(state, next_write, load, hold_rule):
+    read, write, parked, since_hold = state
+    write_bank = BANKS - 1
+    park_meets = parked is not None and read == parked[0]
+    write_meets = write and read == write_bank
+    if park_meets and write_meets:
+        return None, "the buffered write and the new one meet the same read"
 
-    def urgent(bank):
-        return bank == (1 if next_write else 0)
+    park_drain = parked is not None and not park_meets
+    write_direct = write and not write_meets and not park_drain
+    park_load = write and not write_direct
+    if park_load:
+        parked_next = (write_bank, 0)
+    elif parked is not None and not park_drain:
+        parked_next = parked
+    else:
+        parked_next = None
 
-    ready = [k for k, (wait, bank) in enumerate(waiting) if not blocked(bank)]
-    due = [k for k in ready if waiting[k][0] >= 2]
-    if due:
-        return due
-    pressed = [k for k in ready if urgent(waiting[k][1])]
-    if pressed:
-        return pressed
-    starting = start_bank is not None and not blocked(start_bank)
-    if starting and urgent(start_bank):
-        return ["start"]
-    if ready:
-        return ready
-    if starting:
-        return ["start"]
-    return [None]
+    # Hold reads out of the buffered write's bank when the next log write reaches it
+    crowded = hold_rule and next_write and parked_next is not None and parked_next[0] == 0
+    if crowded and load == 0:
+        return None, "skip"
 
+    hold = (parked_next[1], since_hold) if crowded else None
 
-# Work out the state after one cycle, and the delay of the read it loads
-def advance(waiting, next_write, kind, argument, pick):
-    streams = list(waiting)
-
-    # Find the read's delay from its start
-    delay = 0
-    if pick == "start":
-        delay = 1
-    elif pick is not None:
-        delay = streams[pick][0] + 1
-
-    # Restart the wait of a merged stream that did not read
-    if kind == "merge" and pick != argument[0]:
-        streams[argument[0]] = (0, argument[1])
-
-    # Age the rest and count banks from the next write's
+    # Count banks from the next cycle's head
     shift = 1 if next_write else 0
-    after = [(wait + 1, (bank - shift) % BANKS) for k, (wait, bank) in enumerate(streams) if k != pick]
-    if kind == "start" and pick != "start":
-        after.append((1, (argument - shift) % BANKS))
-    return tuple(sorted(after)), delay
+    if parked_next is not None:
+        parked_next = ((parked_next[0] - shift) % BANKS, min(parked_next[1] + shift, CAP))
+    read_next = None if load is None else (load - shift) % BANKS
+    since_next = 0 if crowded else min(since_hold + 1, CAP)
+    return (read_next, next_write, parked_next, since_next), hold
 
 
-# Search every pattern of log writes, starts and merges from a cycle with no first read waiting
-# A state is the waiting streams and the number of starts since none waited. Each cycle may
-# bring a log write or not, and one hit, which starts a stream with its first entry in any bank
-# or merges ahead into a waiting stream and moves its entry to any bank.
-def search(start_limit):
-    initial = ((), 0)
+def search(hold_rule):
+    initial = (None, False, None, CAP)
     seen = {initial}
     queue = deque([initial])
-    worst = 0
+    fewest_writes = CAP
+    fewest_cycles = CAP
+    holds = 0
     while queue:
-        waiting, starts = queue.popleft()
-        if not waiting:
-            starts = 0
-        hits = [("none", None)]
-        if len(waiting) < STREAMS and starts < start_limit:
-            hits += [("start", bank) for bank in range(BANKS)]
-        hits += [("merge", (k, bank)) for k in range(len(waiting)) for bank in range(BANKS)]
+        state = queue.popleft()
         for next_write in (False, True):
-            for kind, argument in hits:
-                start_bank = argument if kind == "start" else None
-                for pick in choose(waiting, next_write, start_bank):
-                    after, delay = advance(waiting, next_write, kind, argument, pick)
-                    worst = max(worst, delay)
-                    if any(wait > 2 * BANKS for wait, bank in after):
-                        return None, len(seen)
-                    state = (after, starts + (kind == "start"))
-                    if state not in seen:
-                        seen.add(state)
-                        queue.append(state)
-    return worst, len(seen)
+            for load in [None] + list(range(BANKS)):
+                after, hold = cycle(state, next_write, load, hold_rule)
+                if after is None:
+                    if hold == "skip":
+                        continue
+                    return None, hold, len(seen)
+                if hold is not None:
+                    holds += 1
+                    fewest_writes = min(fewest_writes, hold[0])
+                    fewest_cycles = min(fewest_cycles, hold[1])
+                if after not in seen:
+                    seen.add(after)
+                    queue.append(after)
+    return (holds, fewest_writes, fewest_cycles), None, len(seen)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="search the replay first-read order")
-    parser.add_argument("--starts", type=int, default=4, help="most starts while first reads wait")
-    parser.add_argument("--limit", type=int, default=3, help="cycles from start to first read allowed")
+    parser = argparse.ArgumentParser(description="search the log write buffer and its read hold")
+    parser.add_argument("--no-hold", action="store_true", help="leave out the read hold, which must fail")
     args = parser.parse_args()
 
-    print("first reads: searching with at most %d starts while first reads wait" % args.starts)
-    worst, states = search(args.starts)
-    if worst is None:
-        print("first reads: a first read waits without bound (%d states)" % states)
+    print("first reads: searching every pattern of log writes and read banks%s"
+          % (" without the read hold" if args.no_hold else ""))
+    result, error, states = search(not args.no_hold)
+    if result is None:
+        print("first reads: %s (%d states)" % (error, states))
         print("FIRST READS FAIL")
         return 1
-    print("first reads: %d states, first read at most %d cycles after the start (limit %d)"
-          % (states, worst, args.limit))
-    if worst > args.limit:
+    holds, fewest_writes, fewest_cycles = result
+    print("first reads: %d states, %d holding transitions" % (states, holds))
+    print("first reads: a read is held back only after at least %d log writes behind the buffered one"
+          % fewest_writes)
+    print("first reads: two held-back cycles are at least %d cycles apart" % (fewest_cycles + 1))
+    if holds == 0 or fewest_writes < 15 or fewest_cycles + 1 < 16:
         print("FIRST READS FAIL")
         return 1
     print("FIRST READS PASS")

@@ -1528,6 +1528,257 @@ module ipf_tb;
     stream_case_end(streams);
   endtask
 
+  // Misses on a schedule over one-entry histories, one slot a cycle
+  // In the schedule H is a head, m a fresh miss and a dot an idle cycle. Head k's first entry lies
+  // offsets[k] banks after the first miss's log position. Sets follow the parity of the miss count,
+  // so every miss is taken in its slot. A design that meets 9 cycles frees every one-entry stream
+  // in time for the next hit, so a hit that starts nothing fails too.
+  task automatic short_stream_burst(string label, int region, string schedule, int offsets [$], output int worst);
+    int head_sets [$];
+    logic [41:0] fresh_lines [$];
+    logic [41:0] heads [$];
+    logic [41:0] firsts [$];
+    bit slot_used [$];
+    logic [41:0] slot_lines [$];
+    int latency [$];
+    int head_position;
+    int head_set;
+    int fresh_set;
+    int misses;
+    int next_head;
+    int next_fresh;
+    string banks;
+
+    // Choose the sets
+    head_set = 80;
+    fresh_set = 112;
+    misses = 0;
+    for (int i = 0; i < schedule.len(); i++) begin
+      if (schedule[i] == "H") begin
+        if (head_set % 2 != misses % 2) head_set++;
+        head_sets.push_back(head_set);
+        head_set++;
+      end else if (schedule[i] == "m") begin
+        if (fresh_set % 2 != misses % 2) fresh_set++;
+        fresh_lines.push_back(make_line(region, 2048 + fresh_set));
+        fresh_set++;
+      end
+      if (schedule[i] != ".") misses++;
+    end
+    if (head_sets.size() != offsets.size())
+      fail($sformatf("%s: %0d heads in the schedule and %0d offsets", label, head_sets.size(), offsets.size()));
+
+    // Place the histories
+    place_histories(region, 0, 1, head_sets, offsets, heads, firsts, head_position);
+    drain(20);
+    banks = $sformatf("%0d", offsets[0]);
+    for (int k = 1; k < offsets.size(); k++) banks = $sformatf("%s %0d", banks, offsets[k]);
+    $display("%s: misses %s from position %0d, first entries %s banks after it", label, schedule, head_position,
+             banks);
+
+    // Fill the slots
+    next_head = 0;
+    next_fresh = 0;
+    for (int i = 0; i < schedule.len(); i++) begin
+      slot_used.push_back(schedule[i] != ".");
+      if (schedule[i] == "H") begin
+        slot_lines.push_back(heads[next_head]);
+        next_head++;
+      end else if (schedule[i] == "m") begin
+        slot_lines.push_back(fresh_lines[next_fresh]);
+        next_fresh++;
+      end else begin
+        slot_lines.push_back('0);
+      end
+    end
+
+    // Time the streams
+    time_schedule(label, slot_used, slot_lines, heads, firsts, latency);
+    check_stream_case(label, slot_lines[0], head_position, latency, worst);
+  endtask
+
+  task automatic short_streams_placed(string label, int region, string schedule, int offsets [$], output int worst);
+    stream_case_begin();
+    reg_write_wait(REG_CONTROL, control_word(1'b1, 1'b1, 1));
+    short_stream_burst(label, region, schedule, offsets, worst);
+    stream_case_end(offsets.size());
+  endtask
+
+  // Five hits, a fresh miss right after them and one three cycles later
+  // The first entries lie in the banks of the log writes that follow the starts, two of them in
+  // one bank.
+  task automatic short_streams_five(output int worst);
+    $display("five one-entry streams started while first reads wait");
+    short_streams_placed("five short streams", 17, "HHHHHm..m", '{2, 4, 5, 5, 6}, worst);
+  endtask
+
+  // Seven hits, then a fresh miss three cycles after the last
+  task automatic short_streams_seven(output int worst);
+    $display("seven one-entry streams started in consecutive cycles");
+    short_streams_placed("seven short streams", 18, "HHHHHHH..m", '{2, 4, 5, 5, 6, 7, 7}, worst);
+  endtask
+
+  // Eight hits, then a fresh miss two cycles after the last
+  task automatic short_streams_eight(output int worst);
+    $display("eight one-entry streams, three first entries in one bank");
+    short_streams_placed("eight short streams", 19, "HHHHHHHH.m", '{2, 4, 5, 5, 6, 8, 8, 8}, worst);
+  endtask
+
+  // Sixteen hits, each first entry in the bank of one of the three misses after its own
+  task automatic short_streams_long_run(output int worst);
+    $display("sixteen one-entry streams started in consecutive cycles");
+    short_streams_placed("long run of short streams", 20, "HHHHHHHHHHHHHHHH.mm..m",
+                         '{2, 3, 3, 4, 7, 7, 8, 8, 10, 12, 13, 13, 14, 0, 0, 0}, worst);
+  endtask
+
+  // Draw the schedule of one random burst from its own seed
+  // Eight to twelve hits in consecutive cycles are followed by fresh misses that resume after a
+  // gap of one or two cycles. Fifteen first entries in sixteen lie in the bank of the second or
+  // third miss after their own, whose log write comes while the first read may still wait, and
+  // the rest in any bank.
+  function automatic void plan_short_burst(int burst_seed, output string schedule, output int offsets [$]);
+    int hits;
+    plan_state = 64'h2545_F491_4F6C_DD1D ^ (64'(burst_seed) * 64'h0000_0100_0000_01B3);
+    schedule = "";
+    offsets.delete();
+    hits = 8 + plan_random(5);
+    for (int k = 0; k < hits; k++) begin
+      if (plan_random(16) != 0) offsets.push_back((k + 2 + plan_random(2)) % 16);
+      else offsets.push_back(plan_random(16));
+      schedule = {schedule, "H"};
+    end
+    if (plan_random(2) != 0) schedule = {schedule, "m"};
+    schedule = {schedule, (plan_random(2) != 0) ? ".." : "."};
+    repeat (1 + plan_random(3)) schedule = {schedule, "m"};
+  endfunction
+
+  // Random bursts of one-entry-stream hits, each burst in a region of its own
+  // Regions 24 to 30 hold up to seven bursts. A burst has at most twelve hits, so no more than
+  // twelve first entries in a row share a bank.
+  task automatic short_streams_random(int bursts, output int worst);
+    string schedule;
+    int offsets [$];
+    int burst_seed;
+    int burst_worst;
+    int streams;
+    $display("%0d random bursts of one-entry streams", bursts);
+    stream_case_begin();
+    reg_write_wait(REG_CONTROL, control_word(1'b1, 1'b1, 1));
+    worst = 0;
+    streams = 0;
+    for (int b = 0; b < bursts; b++) begin
+      burst_seed = 100 * seed + b;
+      plan_short_burst(burst_seed, schedule, offsets);
+      short_stream_burst($sformatf("short random burst %0d", burst_seed), 24 + b, schedule, offsets, burst_worst);
+      if (burst_worst > worst) worst = burst_worst;
+      streams += offsets.size();
+    end
+    $display("short random bursts: worst miss to first prefetch %0d cycles over %0d streams", worst, streams);
+    stream_case_end(streams);
+  endtask
+
+  // Offer the lines back to back, each as soon as miss_ready allows, and time each stream
+  task automatic time_offered(string label, logic [41:0] lines [$], logic [41:0] heads [$], logic [41:0] firsts [$],
+                              output int latency [$]);
+    longint start;
+    int hits;
+    string taken;
+    foreach (firsts[k]) first_offer[firsts[k]] = -1;
+    hits = model_hits;
+    foreach (lines[i]) log_miss(lines[i]);
+    wait_misses();
+    start = miss_taken[lines[0]];
+    taken = "";
+    foreach (lines[i]) taken = $sformatf("%s %0d", taken, miss_taken[lines[i]] - start);
+    $display("%s: misses taken in cycles%s after the first", label, taken);
+    if (model_hits - hits != heads.size())
+      fail($sformatf("%s: %0d of %0d head misses hit the bench index model", label, model_hits - hits, heads.size()));
+    wait_first_requests(label, start, heads, firsts, latency);
+  endtask
+
+  // Misses offered back to back over placed histories, each as soon as miss_ready allows
+  // In the schedule E and O are heads in even and odd index sets, from set 96 and 97 on, and e and
+  // o fresh lines in even and odd sets, from set 130 and 131 on. Head k's first entry lies
+  // offsets[k] banks after the first miss's log position. Four misses to even sets in a row fill
+  // the index write-back buffer, so the miss after them is taken but waits in miss_in.
+  task automatic held_start_placed(string label, int region, logic [31:0] control, int count, string schedule,
+                                   int offsets [$], output int worst);
+    int head_sets [$];
+    logic [41:0] heads [$];
+    logic [41:0] firsts [$];
+    logic [41:0] lines [$];
+    int latency [$];
+    int head_position;
+    int even_set;
+    int odd_set;
+    int next;
+    string banks;
+    stream_case_begin();
+    reg_write_wait(REG_CONTROL, control);
+
+    // Choose the head sets
+    even_set = 96;
+    odd_set = 97;
+    for (int i = 0; i < schedule.len(); i++) begin
+      if (schedule[i] == "E") begin
+        head_sets.push_back(even_set);
+        even_set += 2;
+      end else if (schedule[i] == "O") begin
+        head_sets.push_back(odd_set);
+        odd_set += 2;
+      end
+    end
+
+    // Place the histories
+    place_histories(region, 0, count, head_sets, offsets, heads, firsts, head_position);
+    drain(20);
+    banks = $sformatf("%0d", log_bank(last_position(firsts[0]) - head_position));
+    for (int k = 1; k < firsts.size(); k++)
+      banks = $sformatf("%s %0d", banks, log_bank(last_position(firsts[k]) - head_position));
+    $display("%s: misses %s from position %0d, first entries %s banks after it", label, schedule, head_position,
+             banks);
+
+    // Offer the misses
+    even_set = 130;
+    odd_set = 131;
+    next = 0;
+    for (int i = 0; i < schedule.len(); i++) begin
+      if (schedule[i] == "E" || schedule[i] == "O") begin
+        lines.push_back(heads[next]);
+        next++;
+      end else if (schedule[i] == "e") begin
+        lines.push_back(make_line(region, 2048 + even_set));
+        even_set += 2;
+      end else begin
+        lines.push_back(make_line(region, 2048 + odd_set));
+        odd_set += 2;
+      end
+    end
+    intake_strict = 1'b0;
+    time_offered(label, lines, heads, firsts, latency);
+    check_stream_case(label, lines[0], head_position, latency, worst);
+    stream_case_end(heads.size());
+  endtask
+
+  // Four misses to even sets, then a hit whose first entry lies in the bank of the next miss's write
+  // CONTROL keeps its reset value and no other stream is active.
+  task automatic held_start(output int worst);
+    $display("a hit held in miss_in whose first read meets a log write");
+    held_start_placed("held hit", 21, CONTROL_RESET, 1, "eeeeEe", '{5}, worst);
+  endtask
+
+  // Three long streams replay while the held hit starts
+  task automatic held_start_with_streams(output int worst);
+    $display("a held hit with three streams replaying");
+    held_start_placed("held hit with three streams", 22, CONTROL_RESET, 40, "OOOeeeeEe", '{-1, -1, -1, 8}, worst);
+  endtask
+
+  // Two hits among the misses to even sets, whose first reads may still wait when the held hit starts
+  task automatic held_start_after_starts(output int worst);
+    $display("a held hit after two starts on log write banks");
+    held_start_placed("held hit after two starts", 23, CONTROL_RESET, 40, "eeEEEe", '{3, 4, 5}, worst);
+  endtask
+
   task automatic test_latency();
     int fill_worst;
     int miss_worst;
@@ -1546,6 +1797,22 @@ module ipf_tb;
     stream_starts_three_waiting(case_worst);
     if (case_worst > miss_worst) miss_worst = case_worst;
     stream_starts_random(32, case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    short_streams_five(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    short_streams_seven(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    short_streams_eight(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    short_streams_long_run(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    short_streams_random(7, case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    held_start(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    held_start_with_streams(case_worst);
+    if (case_worst > miss_worst) miss_worst = case_worst;
+    held_start_after_starts(case_worst);
     if (case_worst > miss_worst) miss_worst = case_worst;
     $display("FIGURE fill_to_record_cycles %0d", fill_worst);
     $display("FIGURE miss_to_prefetch_cycles %0d", miss_worst);
@@ -2484,7 +2751,7 @@ module ipf_tb;
   end
 
   initial if (selected("latency")) begin
-    cycle_limit = 14000;
+    cycle_limit = 24000;
     test_latency();
     finish_run();
   end
@@ -2554,7 +2821,8 @@ module ipf_tb;
 
   // Watchdog against a hang outside the cycle loop
   initial begin
-    #(period_ns * 15000.0);
+    #1;
+    #(period_ns * real'(cycle_limit + 1000));
     $display("watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
