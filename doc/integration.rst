@@ -14,12 +14,13 @@ size, the worst slack of each mode and corner, the insertion delay without a dri
 The abstract and the models have been read back by OpenROAD only, and no chip-level flow has used
 them yet.
 
-The views and figures in this guide are release 1.3's. They were written by ``make signoff`` in
-release 1.3's whole run, on the build of commit 1fb59fd described in "Release 1.3: whole sign-off
-from a clean checkout". Sign-off read ``SIGNOFF PASS`` on both designs. The frozen design's final
-database has sha256 ``940649dab275``, and the hand-off sessions time it as sign-off did, with
-setup +8.0 ps at SS and hold +8.0 ps at FF, +13.5 ps at TT and +15.6 ps at SS in both modes. The
-late change has views of its own, described in section "Late change" below.
+The views and figures in this guide are release 1.4's. They were written by ``make signoff`` in
+release 1.4's whole run, on the build of commit afa954f recorded in "Release 1.4 sign-off".
+Sign-off read ``SIGNOFF PASS`` on the frozen design, and the late change did not pass on this
+build (section "Late change"). The frozen design's final database has sha256 ``7a6273d65eed``, and
+the hand-off sessions time it as sign-off did. Its worst setup slack is +21.8 ps at SS, +202.5 ps at
+TT and +274.1 ps at FF in the functional mode, and its worst hold slack is +15.8, +12.1 and +7.6 ps
+at the same corners in both modes.
 
 
 Views
@@ -28,13 +29,13 @@ Views
 ==========================  =============  ===========================================================
 File                        Size           Contents
 ==========================  =============  ===========================================================
-``ipf.gds``                 91 MB          layout, with the SRAMs as empty cells
+``ipf.gds``                 92 MB          layout, with the SRAMs as empty cells
 ``ipf.lef``                 155 kB         abstract: pins, supply straps, obstructions on M1 to M7
-``ipf.v``                   4.7 MB         netlist without taps and fill (38,301 instances)
-``ipf_physical.v``          40 MB          netlist of every cell with its supply pins (567,660
-                                           instances, 529,359 of them taps and fill)
+``ipf.v``                   4.8 MB         netlist without taps and fill (38,893 instances)
+``ipf_physical.v``          40 MB          netlist of every cell with its supply pins (565,642
+                                           instances, 526,749 of them taps and fill)
 ``liberty/ipf_SS.lib``      0.74 MB        timing model at SS, and the same at TT and FF
-``spef/ipf_SS.spef``        78 MB          parasitics, and the same at TT and FF
+``spef/ipf_SS.spef``        79 MB          parasitics, and the same at TT and FF
 ``sdc/ipf_func_SS.sdc``     4.7 kB         constraints of the functional mode at SS, and for each
                                            other mode and corner
 ``scan_chains.txt``         0.3 MB         flops of each scan chain in shift order
@@ -70,7 +71,7 @@ straps on M7 that run the full height of the core:
 
 .. begin generated supplies
 
-.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 940649dab275); run it again rather than edit.
+.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 7a6273d65eed); run it again rather than edit.
 
 ===  =====  ======  ============  ===========  ==========  ==========  ================
 Net  Layer  Straps  First x (um)  Last x (um)  Pitch (um)  Width (um)  y (um)
@@ -96,11 +97,11 @@ On the database named above the drop is sign-off's, against its limit of 3%:
 =======  ========  =========  ===========================
 Net      Drop (%)  Drop (mV)  Worst at
 =======  ========  =========  ===========================
-``VDD``  2.21      15.4       ``reorder.bank[2].ram.ram``
+``VDD``  2.21      15.5       ``reorder.bank[2].ram.ram``
 ``VSS``  2.52      17.6       ``reorder.bank[3].ram.ram``
 =======  ========  =========  ===========================
 
-The block draws 126.7 mW on the workload, 114.2 mW of it in the macros.
+The block draws 126.8 mW on the workload, 114.2 mW of it in the macros.
 
 
 Clock
@@ -112,9 +113,9 @@ the ``clk`` pin, in the functional mode with no driver on the pin:
 ======  =========  =====  ========  =========================
 Corner  Mean (ps)  Least  Greatest  Mean with a BUFx4 driver
 ======  =========  =====  ========  =========================
-SS      287.1      258.6  337.1     313.9
-TT      213.3      193.5  252.0     229.9
-FF      171.4      153.7  203.1     183.3
+SS      300.3      272.6  393.5     327.1
+TT      223.4      201.9  292.9     240.1
+FF      179.9      161.4  234.5     191.8
 ======  =========  =====  ========  =========================
 
 These are the sessions that wrote the timing models, on the database named above. The last column
@@ -129,7 +130,7 @@ Timing views
 
 The Liberty models are written by ``write_timing_model``, in one session for each corner, on the
 extracted parasitics and with the clock propagated. The insertion delay above is therefore inside
-every arc, which makes the hold constraints at the inputs large (up to 226 ps at SS). The models
+every arc, which makes the hold constraints at the inputs large (up to 213 ps at SS). The models
 hold the functional mode with ``scan_en`` at 0, so ``scan_en`` has no arcs. They carry no derate,
 because the tool writes them without one, so derate the block as a cell at the top. No driving
 cell was set on the ports, since the tool would count its delay into every arc.
@@ -180,11 +181,11 @@ Reset and scan
 --------------
 
 ``rst_n`` is synchronous and active low. Drive it from the core's reset logic beside the register
-port, from a register on ``clk``. The block registers it twice, and the first register sits 32 um
+port, from a register on ``clk``. The block registers it twice, and the first register sits 4 um
 in from the west edge. What the ports do around both edges of the reset is given in "Voltri-IPF
 interface", section "Reset".
 
-The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` through 915 or 916 flops each, in
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` through 924 or 925 flops each, in
 the order of ``scan_chains.txt``. Every scan flop passes its bit on inverted, because ASAP7 scan
 flops have only an inverted output. Shift at 100 MHz on ``clk`` with ``scan_en`` high, which also
 holds every SRAM enable low, and hold ``scan_en`` low in functional operation. The timing models give
@@ -197,14 +198,17 @@ Late change
 -----------
 
 The late change (a context filter at record release, counted in ``STATUS[31:16]``) is built as an
-ECO on the frozen design's signed-off database, and it is signed off on its own
-(``signoff run signoff/ipf_eco.toml``). Its views are in ``build/handoff/ipf_eco/``, with the same
-files and names as the frozen design's. They come from the same run as the figures above, on the
-ECO database with sha256 ``a59c09a54c29``. Sign-off's ``frozen`` check found no change to the
-outline, the pins, the pin order, the placement of any signed-off cell or the clock tree other than
-the 18 new flops on its leaves, and ``scripts/pin_table.py`` writes the pin and strap tables of this
-guide unchanged from it. So a copy of either design places, connects and is fed alike, and the
-abstracts differ in no pin.
+ECO on the frozen design's signed-off database, and it has a sign-off of its own
+(``signoff run signoff/ipf_eco.toml``). It does not pass that sign-off on this build. The
+testbench's random test loses a record whose context matched ``CONTEXT`` with seeds 1 and 2, in RTL
+and in gate-level simulation, and setup at SS misses by 0.7 ps on the path given under "Timing"
+below. Its views are in ``build/handoff/ipf_eco/``, with the same files and names as the frozen
+design's. They come from the same run as the figures above, on the ECO database with sha256
+``85ea80db478f``. Sign-off's ``frozen`` check found no change to the outline, the pins, the pin
+order, the placement of any signed-off cell or the clock tree other than the 18 new flops on its
+leaves, and ``scripts/pin_table.py`` writes the pin and strap tables of this guide unchanged from
+it. So a copy of either design places, connects and is fed alike, and the abstracts differ in no
+pin.
 
 What differs for chip integration:
 
@@ -212,34 +216,34 @@ What differs for chip integration:
   ``CONTEXT``, and software must write ``CONTEXT`` after every reset before it wants records, since
   the register is 0 after reset. The rules are in the late change's interface document (``make
   eco-source`` writes it to ``build/late/src/doc/interface.rst``), section "Context filter".
-* Scan. Chain 6 has 933 flops (915 before), so shifting it takes 18 more cycles. The other seven
-  chains are unchanged. ``scan_chains.txt`` of the late change gives the order. Chain 6 still
-  passes its bit on inverted.
+* Scan. Chain 6 has 943 flops (925 in the frozen design), so shifting it takes 18 more cycles.
+  The other seven chains are unchanged. ``scan_chains.txt`` of the late change gives the order.
+  Chain 6 still passes its bit on inverted.
 * Timing. ``btb_ready`` now also reaches the clock gates of ``btb_record`` and the output skid's
-  spare entry through one more gate, and sign-off reads 192.8 ps of setup slack on that path at SS.
-  Its inside share, from the budget reference to the gate, still fits the 628 ps that the budget
-  gives the ``btb_*`` ports. The block's worst setup path is still the frozen design's, from
-  ``fill_capture.fill_q_tag[0]`` to ``predecoder.decode_entry_q[31]``. The worst slack of each mode
-  and corner with the hand-off SDC:
+  spare entry through one more gate. The path to the enable of the ``btb_record`` clock gate is
+  the late change's worst setup path at SS and TT, and at SS it misses by 0.7 ps. That gate is
+  clocked 168.5 ps before the budget reference and needs 56.6 ps of setup, which leaves 402.9 ps
+  of the 628 ps that the budget gives the ``btb_*`` ports, and the path takes 403.6 ps. The worst
+  slack of each mode and corner with the hand-off SDC:
 
-  =====  ======  ==========  =======  ===========================
+  =====  ======  ==========  =======  =================================
   Mode   Corner  Setup       Hold     Budget reference
-  =====  ======  ==========  =======  ===========================
-  func   SS      8.0 ps      14.8 ps  ``tracker.row_q[25][4]``
-  func   TT      169.8 ps    13.5 ps  ``miss_in.capture_q[42]``
-  func   FF      247.2 ps    8.0 ps   ``tracker.entry_q[35][9]``
-  shift  SS      4,426.7 ps  14.8 ps  as func
-  shift  TT      4,574.1 ps  13.5 ps  as func
-  shift  FF      4,653.8 ps  8.0 ps   as func
-  =====  ======  ==========  =======  ===========================
+  =====  ======  ==========  =======  =================================
+  func   SS      -0.7 ps     15.8 ps  ``tracker.entry_q[12][54]``
+  func   TT      197.8 ps    12.1 ps  ``replay.queue_q[1][17]``
+  func   FF      273.9 ps    7.6 ps   ``predecoder.target_low_q[271]``
+  shift  SS      4,338.3 ps  15.8 ps  as func
+  shift  TT      4,536.8 ps  12.1 ps  as func
+  shift  FF      4,646.8 ps  7.6 ps   as func
+  =====  ======  ==========  =======  =================================
 
-* Clock. Insertion delay without a port driver is 287.3, 213.4 and 171.5 ps at SS, TT and FF
-  (least 258.6, 193.5 and 153.7, greatest 337.1, 252.0 and 203.1 ps, over 7,340 flops), within
-  0.2 ps of the frozen design's. With a ``BUFx4`` driver sign-off reads 314.0, 230.0 and 183.4 ps.
+* Clock. Insertion delay without a port driver is 300.4, 223.5 and 180.1 ps at SS, TT and FF
+  (least 272.6, 201.9 and 161.4, greatest 393.5, 292.9 and 234.5 ps, over 7,415 flops), within
+  0.2 ps of the frozen design's. With a ``BUFx4`` driver sign-off reads 327.2, 240.2 and 191.9 ps.
 * Supply. Sign-off's static drop is 2.21% on ``VDD`` and 2.52% on ``VSS``, at the same macros, on
-  126.7 mW of workload power, 114.2 mW of it in the macros.
-* Size of the views. The netlist without taps and fill has 38,496 instances, the one with them
-  567,025. The GDS is 91.7 MB and each SPEF 78 MB.
+  126.9 mW of workload power, 114.2 mW of it in the macros.
+* Size of the views. The netlist without taps and fill has 39,096 instances, the one with them
+  564,995. The GDS is 92.4 MB and each SPEF 80 MB.
 
 The late change's views rest on the same abstract SRAM models as the frozen design's, and are
 estimates in the same places (section "Estimates").
@@ -269,7 +273,7 @@ coordinate up. Positions are pin centres from the block's lower left corner.
 
 .. begin generated pins
 
-.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 940649dab275); run it again rather than edit.
+.. Written by scripts/pin_table.py from build/ipf/final/ipf.odb (sha256 7a6273d65eed); run it again rather than edit.
 
 =================  =========  =====  =====  =======  =======
 Pin                Direction  Edge   Layer  x (um)   y (um)

@@ -12,7 +12,8 @@ trials, and the rows ending in 11a to 11e its first to fifth builds, 11r its rel
 of the extracted routed wires and whose eco rows give sign-off's figures. Rows ending in 12 are release 1.2's in the same way,
 12a and 12b its two development builds, whose final rows are the flow's final stage, one corner a session, and 12r its release run,
 whose database is bit for bit 12b's. Rows ending in 13 are release 1.3's: 13a its development build, of the first version of
-the new read order, and 13r its release run. Slack before the clock
+the new read order, and 13r its release run. Rows ending in 14 are release 1.4's: 14a the first version of the log write
+buffer, 14b the second, whose stages the run 14r continued from. Slack before the clock
 tree is with ideal
 clocks. Cell area is from the standard-cell Liberty, so areas are estimates
 that rest on the abstract SRAM models for the macros.
@@ -90,4 +91,10 @@ grt13r    global route     +2.9    0          +0.7 (FF)  0           not run   4
 route13r  detailed route   -2.8    n/a        -5.7 FF    0           0         44697  52.9%                        release13_signoff
 eco13r    ECO, signoff     +8.0    0          +8.0 (FF)  n/a         0         38279  52.89%                       release13_signoff
 late13r   late change      +8.0    0          +8.0 (FF)  n/a         0         38474  52.95%                       release13_signoff
+grt14a    global route     -7.1    not kept   +2.1 (FF)  0           not run   45505  53.1%                        release14_build
+cts14b    clock tree       +20.6   0          +3.1 (FF)  not run     not run   45178  53.0%                        release14_build
+grt14b    global route     -12.6   not kept   +1.5 (FF)  0           not run   45252  53.0%                        release14_build
+route14b  detailed route   +22.0   n/a        -8.9 FF    0           0         45252  53.0%                        release14_build
+eco14r    ECO, signoff     +21.8   0          +7.6 (FF)  n/a         0         38871  53.09%                       release14_signoff
+late14r   late change      -0.7    -0.7       +7.6 (FF)  n/a         0         39074  53.15%                       release14_signoff
 ========  ===============  ======  =========  =========  ==========  ========  =====  ===========================  ==============

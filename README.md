@@ -56,6 +56,14 @@ the earlier releases. Release 1.2 stays buildable from `2cc0c5f` (or `0a8d09c`, 
 documents), and its views are replaced by 1.3's. No ECO script or patch of release 1.2 became unused, so none is
 kept aside.
 
+**Release 1.4** is not signed off. It changes the RTL after freeze, for failing latency cases: a log write that meets
+a replay read in its bank waits in a one-entry write buffer, so a new stream reads first in the cycle after its start
+and its first prefetch comes 7 cycles after its miss, or 9 after a miss that waited two cycles in `miss_in`
+(runs/release14_build.rst). `make signoff SIGNOFF_ARGS=--record` at commit `afa954f` read `SIGNOFF PASS` for `ipf`,
+but `SIGNOFF FAIL` for `ipf_eco`, and the own clock-tree check failed on both (runs/release14_signoff.rst). The items
+stand in signoff/pending. Release 1.3 stays buildable from `1fb59fd` (or `f98e51f`, which adds only records), and
+remains the signed-off release; no ECO script or patch of release 1.3 became unused.
+
 ![Routed Voltri-IPF, signed-off final database of the frozen design: log banks (blue) flush east with gaps between stacked banks, index pair (orange) north, reorder buffer (green) centre west, cells shaded by density, pins in red](runs/layout_final.png)
 ![The same with the late change, signed-off ECO database: the ECO's 188 cells in magenta north-west of the reorder macros](runs/layout_eco.png)
 
@@ -230,6 +238,35 @@ so those figures are estimates.
 ![Release 1.3: the frozen design's final database of the whole run, drawn as release 1.0's above](runs/layout_release13.png)
 ![Its clock tree, coloured by role as release 1.1's](runs/clock_tree_release13.png)
 
+### Release 1.4
+
+Figures come from `make signoff SIGNOFF_ARGS=--record` at commit `afa954f`, which reused the frozen design's stages
+of a development build with the same flow inputs (runs/release14_signoff.rst), and from the release run of the frozen
+design on the same build. runs/signoff.csv holds its records. Paths through the SRAMs, power, IR drop and every area
+rest on the abstract SRAM models, so those figures are estimates.
+
+| target | bar | release 1.3 | release 1.4, frozen design (`ipf`) | release 1.4, late change (`ipf_eco`) | check |
+|---|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | PASS, both | PASS, 27 checks; release run FAIL on faults (5 of 7) | FAIL: bench, coverage, mutants, gatesim, slack | `make signoff`, `signoff run --release` |
+| miss to first prefetch on an index hit | at most 9 cycles | 9 on its cases; 10 to 12 on one-entry streams and held hits | 9: 7 for every start case and random burst, 9 for a hit held two cycles in `miss_in` | not judged (bench fails) | bench `+test=latency`, `make first-reads` |
+| replay throughput at 28-cycle fill latency | at least 0.9 lines a cycle | 0.999 | 1.000 | not judged | bench `+test=workload` |
+| fill to BTB record, nothing outstanding | at most 8 cycles | 6 | 6 | 6 | bench `+test=latency` |
+| idle power against full load | at most 15% | 7.45% | 7.58% | 7.57% | `make idle-power` |
+| setup at SS | at least +20 ps (limit 0) | +8.0 ps | +21.8 ps | -0.7 ps (`btb_ready` to the `btb_record` clock gate) | signoff slack |
+| hold at FF, TT, SS | at least +5 ps at FF (limit 0) | +8.0, +13.5, +15.6 ps | +7.6, +12.1, +15.8 ps | +7.6 ps at FF | signoff slack |
+| clock buffers | at most 600 | 560 | 630 (check fails) | 630 (check fails) | `make clock-tree` |
+| hold cells on the final database | at most 1,500 | 1,106 | 1,284 | 1,299 | `make clock-tree` |
+| mean insertion delay at SS, TT, FF | at most 340, 255, 210 ps | 313.9, 229.9, 183.3 ps | 327.1, 240.1, 191.8 ps | 327.2, 240.2, 191.9 ps | `make clock-insertion` |
+| port register skew | 55.6 ps | 28.9 ps | 25.9 ps | 26.1 ps | `make port-skew` |
+| static IR drop | at most 3% | 2.52% | 2.52% | 2.52% | signoff ir |
+| synthesized cells, placed cells | at most 72,000; for the record | 35,931; 38,279 | 36,367; 38,871 | 36,029; 39,074 | signoff size, placement |
+| late change | under 2% of cells changed | 195 cells, 355 nets | n/a | 203 cells added (0.52%), 357 nets rerouted | signoff goals |
+| scan shift, four-state check | every bit out right; PASS | 0 errors; PASS | 0 errors; PASS in 907 cycles | 0 errors; PASS in 1,274 cycles | `make scan-check`, `make xcheck` |
+| SLVT share, utilization | at most 32%; for the record | 7.99%, 52.89% | 9.11%, 53.09% | 9.24%, 53.15% | `make vt-check`, `make utilization-check` |
+| hand-off views | every view written | PASS | PASS | PASS | `make handoff` |
+
+No layout picture of release 1.4 was drawn; the pictures above are release 1.3's.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from
@@ -252,7 +289,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, GNU make, GNU patch, the OpenROAD 
 | `make own-checks-faults` | each own check run on its bad input in tests/cases/, which it must fail; the sign-off configurations list the same as `[[fault]]`s for release runs |
 | `make xcheck`, `make eco-xcheck` | four-state Icarus run from power-on: no control output unknown after reset, and every unit gate shut while the block is idle, on the frozen or the patched RTL |
 | `make clock-picture` | the clock tree of build/ipf/cts/ipf.odb drawn into build/ipf/cts/clock_tree.png over the faint outline and macros: each clock buffer and gate is a dot coloured by its level below `clk` (`CLOCK_COLOUR=kind` colours it by role instead), leaf nets are thin lines to the register and SRAM clock pins, upper nets thick ones, and dummy loads are crosses; `make clock-picture-fault` shows it refusing the placed database, which holds no tree |
-| `make model` | the two Murphi models of the tracker and reorder protocol, and `make first-reads`, an exhaustive search of replay's first-read order over every pattern of log writes, starts and merges, which must read within three cycles of a start for four starts and must be seen to need four for five (outside CI) |
+| `make model` | the two Murphi models of the tracker and reorder protocol, and `make first-reads`, an exhaustive search of the log write buffer over every pattern of log writes and read banks, which must never need a second entry and must hold a read back only after 15 log writes behind the buffered one, and must be seen to fail without that hold (outside CI) |
 | `make eco-source`, `eco-function`, `eco-model` | the late change's patch applied to a copy under build/late/src, its function checks in signoff with signoff/ipf_eco.toml, and its pipeline model (eco/README.rst) |
 
 `make ci` takes about 11 minutes on 15 cores. `make signoff` took 4 hours 11 minutes from a clean checkout in release
@@ -268,7 +305,9 @@ RTL freeze is declared at commit `95abb4d`. From there on an RTL change needs a 
 failing test, named in its commit. The late change is not an RTL change of the frozen design: it is a patch in eco/
 that `make eco-source` applies to a copy. Release 1.2's RTL change (commit `f34ee95`) names the latency run's
 failing cases and the idle run with moving data as its reasons. Release 1.3's RTL changes (commits `0846b5e` and
-`9344a89`) name the failing latency cases of log writes that meet first reads.
+`9344a89`) name the failing latency cases of log writes that meet first reads. Release 1.4's RTL changes (commits `81fb981`
+and `639d7be`) name the failing latency cases of one-entry streams and held hits, and the global route report of
+the first version's write path.
 
 Release 1.0, closed:
 
@@ -404,5 +443,33 @@ Release 1.3, open:
   release 1.2's repair.
 - `mk/late_eco.mk` repeats the ECO stage's extraction, hold pass and route lines from the Makefile.
 - doc/design_review.rst still says in its opening paragraph that finding 10 is open, which release 1.1 answered.
+
+Release 1.4, closed:
+
+- RTL change after freeze: the log write buffer. In the testbench's new cases every new stream reads 7 cycles from
+  miss to first prefetch, or 9 for a hit held two cycles in `miss_in` (10 to 12 before), and `make first-reads`
+  shows that the buffer never needs a second entry and that a read is held back only after 15 log writes behind a
+  buffered one.
+- The testbench times one-entry streams started in runs of five to sixteen and in random bursts, and hits held in
+  `miss_in`, each case failing on release 1.3's RTL.
+- `SIGNOFF PASS ipf` on the frozen design, setup +21.8 ps at SS and hold +7.6 ps at FF.
+- doc/integration.rst: every figure renewed from this run; the pin and strap tables come out unchanged.
+- The late change's patch is carried onto the new files and applies with no offset or fuzz.
+
+Release 1.4, open (signoff/pending):
+
+- The late change fails sign-off: its random test loses records with seeds 1 and 2 on the patched RTL and both
+  netlists, and setup at SS misses by 0.7 ps on `btb_ready`. Release 1.3's patched RTL passes the same bench, and
+  the log reads were seen to return the logged entries, so the cause is not yet found.
+- The clock tree has 630 buffers against the bar of 600 and is 13 levels deep where release 1.3's had 10, so the
+  own clock-tree check fails and the release run cannot judge its fault case. The cause was not looked for.
+- The release run's `idle_gates_open` fault exited with status 2 and was not examined. The late change's release run
+  was not made.
+- The run reused the frozen design's stages of a development build instead of starting from an empty build folder.
+- A run of at least 15 reads of one log bank in consecutive cycles holds a read back, and a hit held in `miss_in`
+  can then take 10 cycles; longer runs of starts in one bank add a cycle each 16 cycles. The testbench has no such
+  case.
+- The items of release 1.3's open list on merges in the cycle of a first read, the SRAM clock leads, the depth-28
+  case, `mk/late_eco.mk` and the design review's opening paragraph still stand.
 
 The block is flat, so the flat timing check across a hierarchy does not apply.
