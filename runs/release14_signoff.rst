@@ -61,3 +61,6 @@ found. The late change also misses setup at SS by 0.7 ps on ``btb_ready`` throug
 to the enable of the ``btb_record`` clock gate.
 
 Each failure stands in signoff/pending.
+
+Picture: runs/layout_release14.png, the frozen design's final database drawn by
+``scripts/layout_picture.py``. No clock tree picture was drawn.

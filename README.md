@@ -265,7 +265,9 @@ rest on the abstract SRAM models, so those figures are estimates.
 | SLVT share, utilization | at most 32%; for the record | 7.99%, 52.89% | 9.11%, 53.09% | 9.24%, 53.15% | `make vt-check`, `make utilization-check` |
 | hand-off views | every view written | PASS | PASS | PASS | `make handoff` |
 
-No layout picture of release 1.4 was drawn; the pictures above are release 1.3's.
+![Release 1.4: the frozen design's final database of this run, drawn as release 1.0's above](runs/layout_release14.png)
+
+No clock tree picture of release 1.4 was drawn.
 
 ## Tools
 
